@@ -56,6 +56,7 @@ package rfc_pkg;
   // MBIST drive of one SRAM wrapper
   typedef struct packed {
     logic       active;                   // wrapper takes its macro inputs from here
+    logic       clear;                    // clear the sticky fail flag
     logic       ce;
     logic       we;
     logic [7:0] addr;

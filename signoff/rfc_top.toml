@@ -6,6 +6,13 @@ synth = "build/rfc_top/results/1_synth.v"
 odb = "build/rfc_top/results/6_final.odb"
 gds = "build/rfc_top/results/6_final.gds"
 
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_32x46"
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,386 @@
+Protocol models
+===============
+
+The ordering protocol of the cache (lookup, merge of duplicate misses,
+allocation, fill, retire, invalidate and the configuration drain) is checked
+in two Murphi models before its RTL is written. Both run at the smallest size
+at which requests collide: one set of two ways, three tiles in that set (tiles
+0 and 1 of reference 0, tile 2 of reference 1), a miss queue of two and a
+reorder buffer of two or three.
+
+- ``model/murphi/rfc_messages.m`` holds the units as state machines that
+  exchange messages in any interleaving. A message that arrives in a state
+  that does not expect it is an error.
+- ``model/murphi/rfc_pipeline.m`` holds the lookup pipeline cycle by cycle,
+  with the tag word, the line state, stages 1 to 3, the reorder buffer head,
+  the miss queue and the fills. It has only the stalls and forwarding of the
+  plan (Misses, ordering and line protection) and of the fixes to the design
+  review.
+
+``make model`` runs ``model/run_models.sh``. It generates each verifier with
+``rumur`` (Debian package ``rumur``, version 2025.02.02), compiles it with
+``cc -O2 -mcx16`` and runs it with two threads. Build products go to
+``build/model``. The script exits non-zero on any failure and stops any run
+after 300 s.
+
+Message model
+-------------
+
+Units and messages
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - message
+     - from, to
+     - unexpected (error)
+   * - request
+     - requester to clamp input register
+     - never accepted while ``accept_stall`` is high or ``rst_n`` is asserted
+   * - lookup
+     - clamp to tag lookup, after its credits are taken
+     - lookup without a reorder buffer or miss queue credit
+   * - allocation
+     - tag lookup to reorder buffer and miss queue
+     - one tile in two lines
+   * - address issue, burst return
+     - miss queue to AXI4 and back, in order
+     -
+   * - fill complete
+     - fill unit to line state
+     - fill for a line that is not pending for that tile
+   * - retire
+     - reorder buffer head to line state
+     - retire of a line with count zero
+   * - window
+     - reorder buffer head to requester
+     - window without a request, of another tile, out of order, or of another
+       picture
+   * - drain request, acknowledge
+     - levels between the ``lite_clk`` and ``clk`` halves of ``rfc_config``
+     - change applied under traffic
+   * - invalidate
+     - ``lite_clk`` half to line state
+     - outside a drain, on a line in use, or before the last one was taken
+   * - write response
+     - slave to the AXI4-Lite master
+     - response without a write
+
+The requester issues any tile at any time. The CPU issues a register write
+or an invalidate of either reference at any time. Each reset asserts and
+releases at any point: ``rst_n`` alone, ``lite_rst_n`` alone, and both on one
+edge. AR and the four beats of a burst are one event, because one ID returns
+bursts in order and a line completes only with its last beat.
+
+Properties
+~~~~~~~~~~
+
+- Ownership: every reorder buffer entry names a valid line that holds its own
+  tile, line counts equal the entries that need the line, and no tile has two
+  lines.
+- Data: while requests are accepted, every filled line of a reference holds
+  samples of that reference's current registers. Each window carries the
+  tile and register contents of its request.
+- Order: windows leave in request order, and the requester's outstanding
+  count equals accepted minus returned.
+- Progress: from every state the block can return every window and go idle
+  (Rumur liveness), and no state is stuck.
+
+A reset empties every queue, so the progress property holds trivially while
+resets are in the model. The script therefore runs the model twice, once with
+resets and once without (``RESETS``), and the second run is the one that
+checks progress.
+
+Pipeline model
+--------------
+
+Each rule firing is one ``clk`` cycle. Its inputs are the request (a tile or
+none), ``win_ready``, AR accepted, a burst returned, and a register write to
+either reference. Every register changes on the edge at the end of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - model
+   * - tag bank
+     - one word holding both ways' keys, written whole
+   * - line state
+     - per way valid, pending, count, and the tile held or awaited; LRU per set
+   * - stage 1
+     - clamp input register; tag read at its leaving edge
+   * - stage 2
+     - compare on the merged view, victim choice, replay; tag bank output
+   * - stage 3
+     - line state, reorder buffer, miss queue and tag write on its edge
+   * - reorder buffer
+     - three entries; the head issues its read and retires
+   * - miss queue
+     - two entries, AR in order, bursts return in order
+   * - crossbar
+     - one credit; issue to output FIFO in one edge
+   * - configuration
+     - ``accept_stall``, the registered ``req_ready``, accepted minus returned
+
+The fixes are constants at the top of the model. Each is on in the runs of
+``make model``. Turned off, each one fails on its own property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - fix
+     - property that fails without it
+   * - ``MERGED_VIEW``
+     - R1
+     - R1 no victim is still referenced
+   * - ``WHOLE_WORD_FROM_MERGED``
+     - R2
+     - R2 tag word matches the line state
+   * - ``REPLAY``
+     - R6
+     - R6 every hit names its own line
+   * - ``CREDITS``
+     - second review, case 1
+     - stage 3 finds the reorder buffer full (or the miss queue full)
+   * - ``READY_LOW_BEFORE_APPLY``
+     - found here, see below
+     - request accepted at the edge that applies a change
+
+The pipeline model also checks ownership, counts, one line per tile, stale
+lines, window order and samples, and progress (liveness, stuck states), as
+the message model does.
+
+Decisions for the RTL
+---------------------
+
+The plan left these points open. The models hold them, and the RTL must
+follow them.
+
+1. Credits are checked on the edge at which a lookup leaves the clamp input
+   register for its tag read. It leaves only if the free reorder buffer
+   entries, less one per lookup in stages 2 and 3, are at least one, and the
+   free miss queue entries, less four per lookup in stages 2 and 3, are at
+   least four. Both counts are the registered ones at the start of the cycle.
+   Entries freed in that cycle count from the next.
+2. A lookup reads the tag words of every bank of its footprint on one edge.
+   If a stage 3 tag write takes any of those banks on that edge, the whole
+   lookup waits one cycle.
+3. The merged view of a compare is the word read, the line state registers,
+   and the lookup in stage 3. No other lookup can be unlanded, because a tag
+   write holds off reads of its bank. The slot that stage 3 hits or
+   allocates counts as valid, referenced and most recently used, and an
+   allocation also replaces that way's key. Retires and fills of the same
+   cycle are not forwarded, so the compare sees the older, larger count and
+   the older pending bit.
+4. Victim choice: an invalid way first (way 0 before way 1), else the LRU way
+   if its count is zero and it is not pending, else the other way under the
+   same condition. Otherwise the lookup has no free way.
+5. A lookup with no free way in any bank of its footprint stays in stage 2
+   and reads all of its tag words again on the next edge that no tag write
+   takes. It compares only in a cycle that follows such a read, and never
+   again on a word that it already compared. The clamp input register holds
+   and reads nothing while stage 2 holds a lookup that does not advance.
+6. A tag write carries the whole merged word with the victim's half replaced.
+7. A count rises on the stage 3 edge and falls on the edge of the head's read
+   issue. Both on one edge for one line cancel. Counts never exceed
+   ``ROB_ENTRIES``.
+8. The head issues from the ``line_pending`` registers and never in a cycle
+   with ``fill_write``. Its earliest issue is the cycle after the fill of its
+   last line.
+9. The count of a line falls before its window leaves, at least two edges
+   earlier, so a finished drain implies every count is zero and no fill is
+   outstanding.
+10. The drain applies a change only when ``accept_stall`` is high, the
+    registered ``req_ready`` is already low, and accepted minus returned is
+    zero.
+11. ``rfc_config`` raises a new drain request only while the acknowledge of
+    the previous one is low (four-phase).
+12. ``inval_valid`` pulses on the edge at which the drain request falls. The
+    ``clk`` half clears the valid bits on that edge, no later than the edge
+    at which ``accept_stall`` falls.
+13. ``lite_rst_n`` during a drain drops the request. The ``clk`` half then
+    lowers ``accept_stall`` without applying anything, and the write is lost
+    with its response, because the AXI4-Lite master is reset with the slave.
+14. ``rst_n`` drops every accepted request without its window. The requester
+    is reset with it. A write that waits for a drain while ``rst_n`` is
+    asserted applies at once and gets its response.
+15. An invalidate clears valid bits only. It must find every line of the
+    reference with count zero and not pending, which the drain guarantees.
+
+Points where the plan is wrong
+------------------------------
+
+- The plan says that requests accepted before the write response use the old
+  values. Because ``req_ready`` is registered, a request can still be
+  accepted in the first cycle that ``accept_stall`` is high. If accepted minus
+  returned is zero in that cycle, the change applies on the same edge, and
+  that request, accepted before the response, uses the new values. Decision
+  10 closes this. Even so, the response and the fall of ``accept_stall``
+  follow the change in either order, so the boundary is the edge at which the
+  change applies: requests accepted before it use the old values, later ones
+  the new, and the response always follows it. The specification should say
+  so in place of the response.
+- The plan matches a fill that completes in the head's cycle against the
+  head's lines, so that the head advances in one cycle. Fills also take the
+  pixel banks before reads, so the head cannot issue in the cycle of a fill,
+  and the same-cycle match never lets it issue earlier. It is harmless, and
+  decision 8 states what the head does.
+
+Results
+-------
+
+Runs of ``make model`` with every fix on. The time is the verifier's own.
+The whole script, nineteen verifiers with their generation and compilation,
+takes about two minutes on two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - states
+     - rules fired
+     - time
+     - result
+   * - message model, with resets
+     - 693,120
+     - 4,457,540
+     - 9 s
+     - no error
+   * - message model, without resets, liveness
+     - 462,688
+     - 1,533,984
+     - 9 s
+     - no error
+   * - pipeline model, liveness
+     - 435,852
+     - 4,156,932
+     - 54 s
+     - no error
+
+The script also runs each fix turned off and checks that it fails on its
+named property, and it checks that the passing runs reach a full reorder
+buffer, a full miss queue, a replay held by a tag write, a lookup with no
+free way, a stage 1 held by a tag write, a register write with a lookup in
+stage 3, ``lite_rst_n`` during a drain and ``rst_n`` with a drain pending.
+Every one is reached.
+
+The first run of the message model failed. Its retire was a message that
+could lag the window, so a drain finished on the window and then invalidated
+a line whose count was still one (decision 9).
+
+Counterexamples and bench cases
+-------------------------------
+
+Each trace below is the shortest that the checker found with one fix turned
+off. The tag bank starts with arbitrary keys in both ways, and several traces
+use that key as the tile that a way held before. A bench case that reaches
+the same state from a cleared cache is given after each. Positions are chosen
+so that each window covers one tile and all tiles fall in one set of tag bank
+0: P is reference 0 at (0, 0), Q is reference 0 at (256, 0), and S is
+reference 1 at (0, 0). The bench run ``+test=hazards`` holds these cases.
+
+R1, victim blind to the lookup ahead
+  Trace (``MERGED_VIEW`` off): both ways invalid. Tile 0 is requested in
+  cycles 1 and 2. In cycle 3 the first lookup allocates way 0 in stage 3,
+  while the second compares on the line state registers, sees way 0 invalid
+  and allocates it again. The first request's line is taken from under it.
+
+  Bench: P and Q are cached and idle, P least recently used. Request P and,
+  in the next cycle, S. S must evict Q and not P, and P's window must hold P.
+  Then two requests for an uncached tile on successive cycles must give one
+  burst and two windows of that tile.
+
+R2, stale key in the other way
+  Trace (``WHOLE_WORD_FROM_MERGED`` off): the word holds keys {0, 1}, both
+  ways invalid. Tile 1 is requested in cycle 1 and tile 0 in cycle 2. Tile 1
+  allocates way 0 and writes {1, 1}. Tile 0 compares with that allocation
+  forwarded, takes way 1, and writes {0, 0} from the word it read, so way 0
+  holds tile 1's line under tile 0's key.
+
+  Bench: with P and S uncached, request P and S on successive cycles, then P
+  and S again after both windows. The second pair must hit (no burst) and
+  return P and S.
+
+R6, stalled lookup outlives its word
+  Trace (``REPLAY`` off): the word holds {0, 0}. Two requests for tile 1 fill
+  way 0 and stay referenced, because ``win_ready`` is low. Tile 2 then
+  allocates way 1, and tile 0 reads its word one cycle behind it, before the
+  write. Its compare, with tile 2 forwarded, finds no free way. In the next
+  cycle tile 2 has landed and left the forwarding, so tile 0 compares again
+  on the old word, finds its own key in way 1 and hits tile 2's line.
+
+  Bench: cache P and Q. With ``win_ready`` low, request P and Q alternately
+  until the output FIFO and output register hold five windows, ending with Q,
+  so that P is least recently used. Then request P (hit), S (evicts Q) and Q
+  on successive cycles. Q must wait, miss once ``win_ready`` rises and a way
+  frees, fetch Q again, and return Q's samples after P and S.
+
+Second review, case 1: reorder buffer full
+  Trace (``CREDITS`` off): tile 0 is requested in four successive cycles with
+  AR held off. The first misses and the next two merge into its line. The
+  fourth reaches stage 3 with the reorder buffer full and its head waiting
+  for the fill.
+
+  Bench: hold ``m_axi_arready`` low and request one uncached tile
+  ``ROB_ENTRIES`` + 4 times. ``req_ready`` must fall, no request may be lost,
+  and every window must return in order once the burst is accepted.
+
+Second review, case 1: miss queue full
+  Trace (``CREDITS`` off, a miss queue of one): tiles 0 and 1 are requested on
+  successive cycles into an empty set. The second miss reaches stage 3 while
+  the miss queue still holds the first.
+
+  Bench: hold ``m_axi_arready`` low and request 20 distinct uncached tiles
+  spread over all sets. Lookups must wait at stage 1 once fewer than four
+  miss queue entries are unreserved, hits included, and every window must
+  return in order after the bursts.
+
+Change applied on the edge of an accept
+  Trace (``READY_LOW_BEFORE_APPLY`` off): a register write raises
+  ``accept_stall`` with nothing outstanding. In the next cycle ``req_ready``
+  is still high, a request is accepted, and the change applies on the same
+  edge.
+
+  Bench: write REF_BASE_LO of reference 0 with a request for reference 0 at
+  every cycle offset from the write. Every request accepted before the change
+  applies returns the old picture, every later one the new, and none is
+  lost.
+
+R7, drain on empty queues
+  Message model (``DRAIN_ON_COUNT`` off): a request sits in the clamp input
+  register when a register write arrives. The reorder buffer, miss queue and
+  fills are empty, so the drain finishes and the change applies under the
+  request.
+
+  Bench: the same sweep of write offsets as above, which also covers R7.
+
+Acknowledge of the last command
+  Message model (``ACK_LOW_FIRST`` off): a write is applied and answered. A
+  second write raises the request while the first acknowledge is still high,
+  is taken as acknowledged, and sends its invalidate before the first was
+  taken, without a drain of its own.
+
+  Bench: two register writes back to back with the response accepted at
+  once, under traffic. Both must drain, and both references must return the
+  new pictures.
+
+What the models leave out
+-------------------------
+
+- One tag bank and one set. Footprints of two to four tiles, a replay caused
+  by one bank of a footprint while others hit, and a head with four lines are
+  not in the pipeline model. We have not tried a second bank. R6 needs a
+  reorder buffer of three, and a second bank would need a miss queue of at
+  least four at the reservation rule of decision 1.
+- A miss queue reservation of one per lookup in place of four, a reorder
+  buffer of three in place of 32, and one crossbar credit in place of five.
+- Stages 4 to 6 of the window path are one edge, and the four beats of a burst
+  are one event. Read responses with an error, MBIST mode, the clamp
+  arithmetic and the crossbar selects are not modelled.
+- The pipeline model has no resets, and its drain is the ``clk`` half alone.
+  The message model holds the resets and the handshake between the halves,
+  but treats a lookup as one step.
+- The AXI4-Lite channels are one write message and one response. Reads of
+  registers, ``wstrb`` and the order of AW and W are not modelled.
