@@ -30,7 +30,8 @@ model:
 include flow/flow.mk
 
 # CONTINUOUS INTEGRATION
-ci: bench mutants place early check-floorplan
+ci:
+	bash scripts/ci.sh
 
 test: ci
 

@@ -23,17 +23,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "lite_clk", "period_ns": 1.876, "target_ns": 1.876},
-    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.876,
+      "target_ns": 1.876
+    },
+    {
+      "port": "test_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rfc_tb",
-    "files": ["tb/rfc_tb.sv"],
+    "files": [
+      "tb/rfc_tb_pkg.sv",
+      "tb/rfc_axi_memory.sv",
+      "tb/rfc_scoreboard.sv",
+      "tb/rfc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -52,9 +81,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rfc_model.py",
-  "macros": ["fakeram_256x64", "fakeram_32x46"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "hit_windows_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "hit_windows_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+WINDOW_WIDTH = 8
+WINDOW_HEIGHT = 4
+TILE_WIDTH = 16
+TILE_BYTES = 64
+MAX_PICTURE = 16384
+ADDRESS_MASK = (1 << 40) - 1
+GENERATOR = "model/rfc_model.py"
+
+
+# MEMORY CONTENTS
+def memory_byte(address):
+    """Sample byte that the testbench's AXI4 memory returns at a byte address."""
+    folded = (address & 0xFFFFFFFF) ^ (((address >> 32) & 0xFF) << 24)
+    product = (folded * 0x9E3779B1) & 0xFFFFFFFF
+    return product >> 24
+
+
+# PICTURES
+class Picture:
+    def __init__(self, base, pitch, width, height):
+        if base % TILE_BYTES or pitch % TILE_BYTES:
+            raise ValueError("base and pitch must be multiples of 64 bytes")
+        if not (1 <= width <= MAX_PICTURE and 1 <= height <= MAX_PICTURE):
+            raise ValueError("picture size out of range")
+        self.base = base
+        self.pitch = pitch
+        self.width = width
+        self.height = height
+
+
+def clamp(value, limit):
+    return min(max(value, 0), limit - 1)
+
+
+def tile_address(picture, tile_x, tile_y):
+    return (picture.base + tile_y * picture.pitch + tile_x * TILE_BYTES) & ADDRESS_MASK
+
+
+def sample_address(picture, sample_x, sample_y):
+    tile = tile_address(picture, sample_x >> 4, sample_y >> 2)
+    return (tile + (sample_y & 3) * TILE_WIDTH + (sample_x & 15)) & ADDRESS_MASK
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# WINDOWS
+def window_samples(picture, x, y):
+    """Window bytes in row-major order (row j, column i at index 8j + i)."""
+    x = signed16(x)
+    y = signed16(y)
+    samples = []
+    for row in range(WINDOW_HEIGHT):
+        sample_y = clamp(y + row, picture.height)
+        for column in range(WINDOW_WIDTH):
+            sample_x = clamp(x + column, picture.width)
+            samples.append(memory_byte(sample_address(picture, sample_x, sample_y)))
+    return samples
+
+
+def window_word(picture, x, y):
+    """Window as the 256-bit win_data word: byte 8j + i at bits 8(8j + i) + 7 .. 8(8j + i)."""
+    word = 0
+    for index, sample in enumerate(window_samples(picture, x, y)):
+        word |= sample << (8 * index)
+    return word
+
+
+def footprint(picture, x, y):
+    """Tiles (tile_x, tile_y) that the clamped window covers, at most 2x2."""
+    x = signed16(x)
+    y = signed16(y)
+    first_x = clamp(x, picture.width) >> 4
+    last_x = clamp(x + WINDOW_WIDTH - 1, picture.width) >> 4
+    first_y = clamp(y, picture.height) >> 2
+    last_y = clamp(y + WINDOW_HEIGHT - 1, picture.height) >> 2
+    return [(tx, ty) for ty in range(first_y, last_y + 1) for tx in range(first_x, last_x + 1)]
+
+
+def tag_placement(reference, tile_x, tile_y):
+    """Tag bank, set and key of a tile."""
+    bank = ((tile_y & 1) << 1) | (tile_x & 1)
+    set_index = (((tile_y >> 1) & 3) << 3) | ((tile_x >> 1) & 7)
+    key = (reference << 15) | (((tile_x >> 4) & 0x3F) << 9) | ((tile_y >> 3) & 0x1FF)
+    return bank, set_index, key
+
+
+# CLAMP VECTORS
+def clamp_pictures():
+    """References of the clamp run: small, odd, single-sample and maximum pictures."""
+    sizes = [
+        (64, 32),
+        (5, 3),
+        (1, 1),
+        (17, 5),
+        (16384, 16384),
+        (33, 16384),
+        (16384, 2),
+        (200, 75),
+    ]
+    pictures = []
+    for reference, (width, height) in enumerate(sizes):
+        pitch = ((width + TILE_WIDTH - 1) // TILE_WIDTH) * TILE_BYTES
+        if reference % 3 == 1:
+            pitch += 2 * TILE_BYTES
+        base = (reference << 29) | (0x40 * (1 + reference * 37 % 1023))
+        if reference == 4:
+            base |= 0xA5 << 32
+        pictures.append(Picture(base, pitch, width, height))
+    return pictures
+
+
+def edge_positions(limit):
+    """Coordinates around both edges of one picture dimension and far outside it."""
+    near = [-9, -8, -7, -4, -3, -1, 0, 1, 2, 3, 7, 8, 15]
+    far_edge = [limit - 9, limit - 8, limit - 7, limit - 4, limit - 3, limit - 2, limit - 1, limit, limit + 1, limit + 5]
+    extremes = [-32768, -32767, -1000, 32760, 32767]
+    positions = sorted({value for value in near + far_edge + extremes if -32768 <= value <= 32767})
+    return positions
+
+
+def clamp_vectors(pictures):
+    vectors = []
+    for reference, picture in enumerate(pictures):
+        xs = edge_positions(picture.width)
+        ys = edge_positions(picture.height)
+        picked_x = xs[:: max(1, len(xs) // 9)]
+        picked_y = ys[:: max(1, len(ys) // 7)]
+        for x in picked_x:
+            for y in picked_y:
+                vectors.append((reference, x & 0xFFFF, y & 0xFFFF))
+        for x, y in [(-32768, -32768), (32767, 32767), (-32768, 32767), (32767, -32768)]:
+            vectors.append((reference, x & 0xFFFF, y & 0xFFFF))
+    return vectors
+
+
+def write_clamp_files(directory):
+    pictures = clamp_pictures()
+    vectors = clamp_vectors(pictures)
+    header = "// generated by %s; do not edit\n" % GENERATOR
+
+    # REFERENCES: base[39:0], pitch[19:0], width-1[13:0], height-1[13:0] in 96 bits
+    with open(os.path.join(directory, "clamp_refs.hex"), "w") as handle:
+        handle.write(header)
+        for picture in pictures:
+            word = (picture.base << 48) | (picture.pitch << 28) | ((picture.width - 1) << 14) | (picture.height - 1)
+            handle.write("%024x\n" % word)
+
+    # WINDOWS: ref[3:0], x[15:0], y[15:0], window[255:0] in 296 bits
+    with open(os.path.join(directory, "clamp_windows.hex"), "w") as handle:
+        handle.write(header)
+        for reference, x, y in vectors:
+            window = window_word(pictures[reference], x, y)
+            word = (reference << 288) | (x << 272) | (y << 256) | window
+            handle.write("%074x\n" % word)
+    return len(pictures), len(vectors)
+
+
+# SELF CHECK
+def self_check():
+    picture = Picture(0x1000, 128, 20, 6)
+    samples = window_samples(picture, -3, 4)
+    assert samples[0] == memory_byte(sample_address(picture, 0, 4))
+    assert samples[7] == memory_byte(sample_address(picture, 4, 4))
+    assert samples[31] == memory_byte(sample_address(picture, 4, 5))
+    assert sample_address(picture, 19, 5) == 0x1000 + 128 + 64 + 16 + 3
+    assert footprint(picture, 12, 2) == [(0, 0), (1, 0), (0, 1), (1, 1)]
+    assert footprint(picture, 100, 100) == [(1, 1)]
+    assert tag_placement(0, 1, 1) == (3, 0, 0)
+    assert tag_placement(2, 18, 9) == (2, 1, (2 << 15) | (1 << 9) | 1)
+    assert signed16(0x8000) == -32768
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Window reference model and vector generator")
+    parser.add_argument("--write", action="store_true", help="write the vector files")
+    parser.add_argument("--directory", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    arguments = parser.parse_args()
+    self_check()
+    if arguments.write:
+        references, windows = write_clamp_files(arguments.directory)
+        print("wrote %d references and %d windows to %s" % (references, windows, os.path.normpath(arguments.directory)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
