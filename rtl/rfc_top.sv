@@ -2,7 +2,7 @@
 module rfc_top
   import rfc_pkg::*;
 #(
-  parameter int ROB_ENTRIES = 32
+  parameter int ROB_ENTRIES = 16
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,
