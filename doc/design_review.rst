@@ -9,22 +9,23 @@ The fixes are part of *Vailima-RFC specification* and *Vailima-RFC interface*.
 
 Each fault has a test or run that covers it. Bench runs are named as the
 sign-off command names them (``test=hazards`` for ``+test=hazards``). The Murphi
-models run with ``make model``, and each counterexample that they find becomes
-a case in ``test=hazards``. A cover marked "coming in the full pass" does not
-exist yet.
+models run with ``make model``, and the constant named with a model is the
+fix that the model turns off to show the fault. Every bench run checks each
+window's samples and order against the testbench's own model. A test or run
+marked "coming with the first full pass" does not exist yet.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 33 8 27 27
 
    * - Id
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Test or run
    * - R1
      - A lookup that misses one cycle behind a hit in the same set compares
        before the hit's update lands, evicts the line that was hit, and the hit
@@ -32,18 +33,18 @@ First review
      - high
      - The compare works on a merged view of the set. A slot hit or allocated
        by a lookup ahead is referenced and most recently used.
-     - * ``test=hazards`` (coming in the full pass)
-       * Murphi pipeline model (coming in the full pass)
+     - * ``test=hazards``, a miss zero to three requests behind a hit in one
+         set of each tag bank
+       * Murphi pipeline model, ``MERGED_VIEW``
    * - R2
      - Two references miss at one position one cycle apart. The second writes
        the tag word back with the first's way as it read it, restoring a stale
        key, and a later request hits on the wrong data.
      - high
      - Every tag write writes the whole word from the merged view.
-     - * ``test=hazards``, two references at one position (coming in the full
-         pass)
-       * Murphi pipeline model holding each set as one word (coming in the
-         full pass)
+     - * ``test=hazards``, two references at one position, in an empty set and
+         over two valid ways
+       * Murphi pipeline model, ``WHOLE_WORD_FROM_MERGED``
    * - R3
      - With ``rst_n`` held, a configuration write waits forever for a drain
        acknowledge. With ``lite_rst_n`` alone, cleared REF registers send queued
@@ -52,17 +53,22 @@ First review
      - Writes apply at once while the ``clk`` domain is in reset. The REF
        registers have no reset, and ``lite_rst_n`` resets only the slave and the
        handshake.
-     - * ``test=resets,seed=3`` (coming in the full pass)
-       * ``test=config``, writes during ``rst_n`` (coming in the full pass)
+     - * ``test=config``, all REF registers written and read back while
+         ``rst_n`` is held
+       * ``test=resets,seed=3``, each reset alone in mid-traffic, REF registers
+         read back after it
        * Murphi message model with both resets
    * - R4
      - ``mbist_done`` launched on ``clk`` has 938 - 940 - 28 = -30 ps before its
        clock-to-output, and the scan pins reach ``clk`` flops in ``func``.
      - high
-     - ``mbist_done`` and ``mbist_fail`` come from ``lite_clk`` registers (908 ps
-       left). ``scan_in`` and ``scan_out`` are gated with ``scan_mode``.
-     - * ``signoff run --early`` (coming in the full pass)
-       * full timing run in every mode (coming in the full pass)
+     - ``mbist_done`` and ``mbist_fail`` come from ``lite_clk`` registers
+       (908 ps left). In the RTL ``scan_out`` is tied low and ``scan_in`` is
+       unread. The flow connects both behind ``scan_mode`` gates when it
+       stitches the chains.
+     - * every bench run, ``scan_out`` at 0 while ``scan_mode`` is 0
+       * ``signoff run --early`` (coming with the first full pass)
+       * full timing run in every mode (coming with the first full pass)
    * - R5
      - With four gates under one root, about 1,400 ``lite_clk`` flops (35%)
        pulse on every shift edge, and up to 48% with the functionally gated
@@ -71,46 +77,53 @@ First review
      - Four group gates under each root. Each functional gate belongs to one
        group with its flops and takes that group's phase as test enable.
        Groups are equal within one flop, on one balanced tree.
-     - * chain shift simulation, counting flops per edge (coming in the full
-         pass)
-       * CI floorplan and scan check (coming in the full pass)
+     - * chain shift simulation, counting flops per edge (coming with the
+         first full pass)
+       * CI floorplan and scan check (coming with the first full pass)
    * - R6
      - A lookup stalled in the compare stage keeps its old tag word after the
        writes ahead of it leave the forwarding window, and later sees a false
        hit on its own tile.
      - medium
-     - A stalled lookup is replayed from its tag read once the writes ahead
-       have landed.
-     - * Murphi pipeline model (coming in the full pass)
-       * ``test=hazards``, both ways of a set filled (coming in the full
-         pass)
+     - A lookup with no free way is replayed from its tag read, and the lookup
+       behind it is replayed after it.
+     - * ``test=hazards``, a third tile in a set whose two ways are pending and
+         referenced
+       * Murphi pipeline model, ``REPLAY`` (the model keeps the failed lookup
+         in its stage, so the RTL's replay register is covered by the bench
+         only)
    * - R7
      - A request accepted in the cycle in which a configuration write reaches
        the ``clk`` domain is still in the lookup stages when the change applies,
        and fetches from the new base.
      - medium
-     - The drain waits until accepted minus returned requests is zero.
-     - * ``test=config``, a write at every cycle offset of a request (coming
-         in the full pass)
-       * Murphi message model of the drain
+     - The drain waits until accepted minus returned requests is zero, with
+       ``req_ready`` already low.
+     - * ``test=config``, a REF or INVALIDATE write at each of 12 cycle offsets
+         in a request stream
+       * Murphi message model, ``DRAIN_ON_COUNT``
+       * Murphi pipeline model, ``READY_LOW_BEFORE_APPLY``
    * - R8
      - The synchronized reset acts two to three edges late, so ``m_axi_arvalid``
        is high while the fabric is in reset and ``req_ready`` accepts requests
        that are then lost.
      - medium
      - Handshake outputs and inputs are also gated by the raw reset pins, and
-       each reset has a minimum length.
-     - * ``test=resets,seed=3`` with an AXI protocol check (coming in the
-         full pass)
-       * four-state reset simulation (coming in the full pass)
+       each reset is held for at least 8 cycles of its own clock.
+     - * ``test=resets,seed=3``, each reset alone and both together at their
+         minimum length, with every handshake output checked at both ``clk``
+         edges and ``m_axi_arvalid`` and ``m_axi_rready`` checked by the memory
+         model
+       * four-state reset simulation (coming with the first full pass)
    * - R9
      - Stagger sequencer flops on a chain load scan data, so a group pulses
        twice or never.
      - medium
      - A four-flop one-hot ring on the ungated ``test_clk``, held in its start
        state while ``scan_en`` is 0, is kept off the chains.
-     - * chain shift simulation (coming in the full pass)
-       * ``test=scan`` (coming in the full pass)
+     - * chain shift simulation (coming with the first full pass)
+       * ``test=scan``, shift and capture on the RTL, then both resets and
+         traffic
    * - R10
      - Sign-off adds the macro estimates to Liberty power that already holds
        about 3 mW per macro (about 63 mW instead of 27.2 mW). One 50 um array
@@ -119,21 +132,20 @@ First review
      - Power analysis reads copies of the macro Liberty files without power
        tables. One checkerboard array, with sources under each 20 um pad on M9.
      - functional and shift IR runs, with the bump list in the run record
-       (coming in the full pass)
+       (coming with the first full pass)
    * - R11
      - A registered ``win_ready`` sees each transfer one cycle late, so
        ``win_valid`` falls every other cycle (500 windows per 1000 cycles).
      - medium
      - ``win_ready`` drives the FIFO pop and the output load enable directly,
        within 535 ps.
-     - ``test=workload``, 1000 windows per 1000 cycles (coming in the full
-       pass)
+     - ``test=workload``, ``hit_windows_per_kcycle`` of at least 1000
    * - R12
      - M5 is vertical in the kit, so the westward crossing of column A cannot
        use it.
      - low
      - The crossing uses M6, about 360 wires on about 2,150 free tracks.
-     - global-route congestion report (coming in the full pass)
+     - global-route congestion report (coming with the first full pass)
 
 Second review
 =============
@@ -142,63 +154,69 @@ A second review of the fixed plan found three more cases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 27 25
+   :widths: 5 33 8 27 27
 
    * - Case
      - Failing case
      - Severity
      - Fix
-     - Cover
+     - Test or run
    * - 1
-     - A lookup stalled after its tag read by a full ROB compares a tag word
-       that writes ahead of it have made stale.
+     - A lookup stalled after its tag read by a full ROB or miss queue
+       compares a tag word that writes ahead of it have made stale.
      - high
      - ROB and miss-queue credits are reserved before the tag read, so no
        lookup waits for an entry after it.
-     - * ``test=backpressure,seed=2``, ROB filled behind a miss with ``win_ready``
-         low (coming in the full pass)
-       * Murphi pipeline model with credits (coming in the full pass)
+     - * ``test=hazards``, the ROB filled behind a miss, then a miss followed
+         at once by a request for the tile that it may evict
+       * Murphi pipeline model, ``CREDITS``
    * - 2
      - During staggered shift a functional enable opens its clock gate out of
        turn, so more than a quarter of the flops switch on one edge.
      - high
-     - Functional enables are forced to 0 while ``scan_mode`` is 1, so only the
-       group's test phase opens a gate.
-     - * chain shift simulation, counting flops per edge (coming in the full
-         pass)
-       * ``test=scan`` (coming in the full pass)
+     - ``rfc_clock_gate`` forces the functional enable off while ``scan_mode``
+       is 1, in the group gates too, so only the group's test phase opens a
+       gate.
+     - * chain shift simulation, counting flops per edge (coming with the
+         first full pass)
+       * ``test=scan``
    * - 3
-     - With ``m_axi_arready`` registered, the block sees the address transfer
-       one cycle late and must either repeat the address or drop
-       ``m_axi_arvalid`` before the transfer, which AXI forbids.
+     - With ``m_axi_arready``, ``s_axil_bready`` and ``s_axil_rready``
+       registered, the block sees the transfer one cycle late and must either
+       repeat it or drop its valid before the transfer, which AXI forbids.
      - high
-     - ``m_axi_arready``, ``s_axil_bready`` and ``s_axil_rready`` act directly
-       on their channel's valid and payload registers.
-     - * ``test=handshake``, random ready patterns with an AXI protocol check
-         (coming in the full pass)
-       * full timing run of those paths (coming in the full pass)
+     - The three act directly on their channel's valid and payload registers.
+       They are listed exceptions to the input-register rule, with budgets of
+       395 ps on the north edge and 908 ps on the south edge.
+     - * ``test=handshake``, ``m_axi_arready`` held high and in one-cycle
+         pulses, ``s_axil_bready`` and ``s_axil_rready`` held high, with AR, B
+         and R checked to hold valid and payload until ready
+       * full timing run of those paths (coming with the first full pass)
 
-Other covers
-============
+Other runs
+==========
 
 The remaining bench runs cover normal function rather than a review fault.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cover
+   * - Run
      - What it checks
-     - Status
-   * - ``test=random,seed=1`` and ``test=random,seed=4``
-     - random traffic against the reference model
-     - coming in the full pass
+   * - ``test=random,seed=1``
+     - random traffic over 16 references with register reads, invalidates and
+       picture changes beside it
+   * - ``test=random,seed=4``
+     - the same under cache and ROB pressure, all references on two sets per
+       tag bank
    * - ``test=clamp``
-     - windows over every edge and corner of the picture
-     - coming in the full pass
+     - windows over every edge and corner of eight pictures, against vectors
+       from the Python model, as misses and again as hits
+   * - ``test=backpressure,seed=2``
+     - random gaps and ready patterns on every port, AW and W in random order
    * - ``test=axi_error``
-     - error responses on fills, STATUS bit 0
-     - coming in the full pass
+     - error responses on fills, STATUS bit 0 set, kept and cleared
    * - ``test=mbist``
-     - MBIST pass and a failing macro through ``mbist_done``, ``mbist_fail``
-       and MBIST_FAIL
-     - coming in the full pass
+     - a passing MBIST run through ``mbist_done``, ``mbist_fail``, MBIST_FAIL
+       and STATUS, no request accepted meanwhile, then traffic after reset. A
+       failing macro is not injected yet.

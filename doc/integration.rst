@@ -72,9 +72,9 @@ block's pins. A weaker driver or a larger load takes time from that share.
      - ``test_clk``
      - 940 ps
 
-``win_ready`` and ``m_axi_arready`` act on the block's registers in the same
-cycle, so the SoC must not add a register stage of its own that assumes a
-registered ready on the block side.
+``win_ready``, ``m_axi_arready``, ``s_axil_bready`` and ``s_axil_rready`` act
+on the block's registers in the same cycle, so the SoC must not add a register
+stage of its own that assumes a registered ready on the block side.
 
 Clocks
 ======

@@ -40,10 +40,10 @@ Ordering and rate
   Every accepted request returns exactly one window, unless ``rst_n`` falls
   before it leaves.
 * A request whose tiles are all present, with no request ahead of it waiting,
-  raises ``win_valid`` 6 cycles after the edge that accepted it. The limit is 9.
+  raises ``win_valid`` 7 cycles after the edge that accepted it. The limit is 9.
 * While requests hit and ``win_ready`` stays high, one window leaves per cycle.
 * While fills arrive back to back, a fill takes the pixel banks one cycle in
-  four, so windows leave in the other three.
+  four, and window reads use the other three.
 
 AXI4 bursts
 -----------
@@ -55,8 +55,12 @@ AXI4 bursts
 * The port has a single ID, so beats return in AR order.
 * Beat r carries tile row r. ``m_axi_rdata[63:0]`` holds columns 0 to 7 and
   ``m_axi_rdata[127:64]`` columns 8 to 15, column c in byte c of the beat.
-* The block counts four beats per burst. ``m_axi_rlast`` is expected on the
-  fourth and is not used to frame the line.
+* ``m_axi_rlast`` frames the line. The beats before it are tile rows 0, 1 and 2
+  in order, and the beat with ``m_axi_rlast`` is row 3 and completes the line.
+  The fabric must raise ``m_axi_rlast`` on the fourth beat and on no other, as
+  AXI4 requires for ``m_axi_arlen`` = 3. The block does not check it.
+* ``m_axi_rready`` is 1 whenever the ``clk`` domain is out of reset, so the
+  block never holds off a beat.
 * At most 16 tiles are outstanding (AR sent or waiting to be sent, data not yet
   complete). Two requests for one tile produce one burst while the first is
   outstanding.
@@ -205,7 +209,7 @@ registers. Minimum delays are 0 ps. Every input is driven by a
      - ``clk``
      - north
      - 515 ps
-     - not used
+     - read only with ``m_axi_rvalid`` and ``m_axi_rready``
    * - ``m_axi_rvalid``
      - 1
      - in
@@ -402,16 +406,16 @@ registers. Minimum delays are 0 ps. Every input is driven by a
      - ``lite_clk``
      - south
      - 940 ps
-     - 0 after ``rst_n`` until a MBIST run ends, and 0 while ``lite_rst_n``
-       alone holds its register in reset
+     - 0 after ``rst_n`` until a MBIST run ends. Not reset by ``lite_rst_n``, it
+       follows the ``clk`` domain's result one ``lite_clk`` cycle late.
    * - ``mbist_fail``
      - 1
      - out
      - ``lite_clk``
      - south
      - 940 ps
-     - 0 after ``rst_n``, 1 when the run ended with a failing macro, 0 while
-       ``lite_rst_n`` alone holds its register in reset
+     - 0 after ``rst_n``, 1 when the run found a failing macro. Not reset by
+       ``lite_rst_n``, like ``mbist_done``.
 
 Handshakes
 ----------
@@ -423,8 +427,11 @@ Handshakes
   channels, as AXI requires.
 * ``req_ready`` may fall in any cycle. A request that has not been accepted may
   be withdrawn or changed.
-* ``req_ready`` is 0 during a configuration drain, in ``mbist`` mode and while
-  the ROB or the lookup stages are full.
+* ``req_ready`` is 0 during a configuration drain and in ``mbist`` mode. It is
+  also 0 while the clamp's three request registers are full because the
+  lookup cannot take a request: no ROB entry or no four miss-queue entries are
+  free after the reservations of the lookups in flight, a lookup is being
+  replayed, an invalidate walk runs, or a tag write takes one of its banks.
 * ``win_ready`` may stay 0 for any time. The block then stops accepting
   requests once its buffers are full, and no window is lost.
 * ``win_ready``, ``m_axi_arready``, ``s_axil_bready`` and ``s_axil_rready`` act
@@ -503,6 +510,13 @@ so a byte lane without its strobe keeps its value. ``n`` is the reference index,
   applies, clears the lines of reference n and then returns its response.
 * A write to INVALIDATE with a zero mask still drains, so software can use it
   as a fence.
+* After a REF or INVALIDATE write the lines are cleared by a walk over the 16
+  references, one per ``clk`` cycle, which starts on the edge at which
+  ``s_axil_bvalid`` rises. The walk runs in full whatever the mask. Lookups of
+  requests accepted meanwhile wait until it has ended, 16 ``clk`` cycles
+  later, or 17 when reference 15 is cleared, so only their latency changes.
+  While ``rst_n`` is asserted no walk runs, because the reset holds every line
+  invalid.
 * In the mask of an INVALIDATE write, bits of byte lanes without their strobe
   count as 0.
 * Writes to ID and MBIST_FAIL are ignored with OKAY. Writes to the STATUS bits
@@ -550,11 +564,14 @@ resource, or states that their order is free.
    * - An allocation's tag write and a lookup want one tag bank in one cycle
      - The lookup waits one cycle. Only its latency changes.
    * - A configuration write (REF or INVALIDATE) while requests are in flight
-     - New requests are refused until the write has been answered. The block
-       waits until every accepted request has returned its window, applies the
-       change, clears the lines concerned and returns B. Requests accepted before
-       B use the old values, and requests accepted after it the new. A request
-       accepted in the cycle in which the write arrives belongs to the old ones.
+     - ``req_ready`` falls a few cycles after the write arrives. The block waits
+       until every accepted request has returned its window, applies the
+       change, starts the walk that clears the lines concerned and returns B.
+       ``req_ready`` rises no earlier than the edge at which ``s_axil_bvalid``
+       rises. Requests accepted before that edge use the old values, and
+       requests accepted after it the new values and the cleared lines. A
+       request accepted in the cycle in which the write arrives belongs to the
+       old ones.
    * - A write to reference n while requests to other references are in flight
      - The drain waits for all accepted requests, whatever their reference.
    * - An invalidate while fills are outstanding

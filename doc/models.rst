@@ -109,7 +109,8 @@ either reference. Every register changes on the edge at the end of the cycle.
    * - line state
      - per way valid, pending, count, and the tile held or awaited; LRU per set
    * - stage 1
-     - clamp input register; tag read at its leaving edge
+     - clamp register (the RTL's clamp result register); tag read at its
+       leaving edge
    * - stage 2
      - compare on the merged view, victim choice, replay; tag bank output
    * - stage 3
@@ -158,7 +159,7 @@ Decisions for the RTL
 The plan left these points open. The models hold them, and the RTL must
 follow them.
 
-1. Credits are checked on the edge at which a lookup leaves the clamp input
+1. Credits are checked on the edge at which a lookup leaves the clamp result
    register for its tag read. It leaves only if the free reorder buffer
    entries, less one per lookup in stages 2 and 3, are at least one, and the
    free miss queue entries, less four per lookup in stages 2 and 3, are at
@@ -177,11 +178,15 @@ follow them.
 4. Victim choice: an invalid way first (way 0 before way 1), else the LRU way
    if its count is zero and it is not pending, else the other way under the
    same condition. Otherwise the lookup has no free way.
-5. A lookup with no free way in any bank of its footprint stays in stage 2
-   and reads all of its tag words again on the next edge that no tag write
-   takes. It compares only in a cycle that follows such a read, and never
-   again on a word that it already compared. The clamp input register holds
-   and reads nothing while stage 2 holds a lookup that does not advance.
+5. A lookup with no free way in some bank of its footprint reads all of its
+   tag words again. It compares only in a cycle that follows such a read, and
+   never again on a word that it already compared. The model keeps it in
+   stage 2 and reads again on the next edge that no tag write takes, while the
+   clamp register holds. The RTL moves it into a replay register instead,
+   which takes the tag port on the next edge ahead of the clamp. No tag write
+   takes a bank on that edge, because the failed compare sent nothing to
+   stage 3. The lookup that entered stage 2 behind it is killed and replayed
+   after it, so the two alternate until the first one advances.
 6. A tag write carries the whole merged word with the victim's half replaced.
 7. A count rises on the stage 3 edge and falls on the edge of the head's read
    issue. Both on one edge for one line cancel. Counts never exceed
@@ -197,12 +202,16 @@ follow them.
     zero.
 11. ``rfc_config`` raises a new drain request only while the acknowledge of
     the previous one is low (four-phase).
-12. ``inval_valid`` pulses on the edge at which the drain request falls. The
-    ``clk`` half clears the valid bits on that edge, no later than the edge
-    at which ``accept_stall`` falls.
+12. ``inval_valid`` pulses on the ``clk`` edge that sees the drain request
+    fall, the edge at which ``accept_stall`` falls. The model clears the valid
+    bits on that edge. The RTL clears them by a walk over the 16 references,
+    one per cycle, and holds every tag read from the pulse until the walk has
+    ended, so no compare sees a line that the walk has yet to clear.
 13. ``lite_rst_n`` during a drain drops the request. The ``clk`` half then
     lowers ``accept_stall`` without applying anything, and the write is lost
     with its response, because the AXI4-Lite master is reset with the slave.
+    If the change was applied before the reset, a flag without reset
+    (``command_applied``) still lets the ``clk`` half send its invalidate.
 14. ``rst_n`` drops every accepted request without its window. The requester
     is reset with it. A write that waits for a drain while ``rst_n`` is
     asserted applies at once and gets its response.
@@ -275,11 +284,10 @@ Counterexamples and bench cases
 
 Each trace below is the shortest that the checker found with one fix turned
 off. The tag bank starts with arbitrary keys in both ways, and several traces
-use that key as the tile that a way held before. A bench case that reaches
-the same state from a cleared cache is given after each. Positions are chosen
-so that each window covers one tile and all tiles fall in one set of tag bank
-0: P is reference 0 at (0, 0), Q is reference 0 at (256, 0), and S is
-reference 1 at (0, 0). The bench run ``+test=hazards`` holds these cases.
+use that key as the tile that a way held before. The bench case that covers
+each is given after it, with its run. In every run the scoreboard checks each
+window's samples and order, and the memory model fails on a second burst for
+a tile whose first burst is outstanding.
 
 R1, victim blind to the lookup ahead
   Trace (``MERGED_VIEW`` off): both ways invalid. Tile 0 is requested in
@@ -287,10 +295,10 @@ R1, victim blind to the lookup ahead
   while the second compares on the line state registers, sees way 0 invalid
   and allocates it again. The first request's line is taken from under it.
 
-  Bench: P and Q are cached and idle, P least recently used. Request P and,
-  in the next cycle, S. S must evict Q and not P, and P's window must hold P.
-  Then two requests for an uncached tile on successive cycles must give one
-  burst and two windows of that tile.
+  Bench (``test=hazards``): in one set of each tag bank, tile P and then Q
+  are fetched, so P is least recently used. P is requested again, and zero to
+  three requests later a third tile of the same set misses. It must evict Q
+  and not P, so a last request for P hits and P is fetched once in all.
 
 R2, stale key in the other way
   Trace (``WHOLE_WORD_FROM_MERGED`` off): the word holds keys {0, 1}, both
@@ -299,9 +307,10 @@ R2, stale key in the other way
   forwarded, takes way 1, and writes {0, 0} from the word it read, so way 0
   holds tile 1's line under tile 0's key.
 
-  Bench: with P and S uncached, request P and S on successive cycles, then P
-  and S again after both windows. The second pair must hit (no burst) and
-  return P and S.
+  Bench (``test=hazards``): references 0 and 1 request one position, zero to
+  two requests apart, in an empty set, and once more in a set whose two ways
+  hold tiles of reference 2. Both are requested again after their windows,
+  and each tile must have been fetched exactly once.
 
 R6, stalled lookup outlives its word
   Trace (``REPLAY`` off): the word holds {0, 0}. Two requests for tile 1 fill
@@ -311,11 +320,10 @@ R6, stalled lookup outlives its word
   cycle tile 2 has landed and left the forwarding, so tile 0 compares again
   on the old word, finds its own key in way 1 and hits tile 2's line.
 
-  Bench: cache P and Q. With ``win_ready`` low, request P and Q alternately
-  until the output FIFO and output register hold five windows, ending with Q,
-  so that P is least recently used. Then request P (hit), S (evicts Q) and Q
-  on successive cycles. Q must wait, miss once ``win_ready`` rises and a way
-  frees, fetch Q again, and return Q's samples after P and S.
+  Bench (``test=hazards``): with a memory latency of 40 cycles, three tiles
+  of one set are requested in turn, twice over, so that the third finds both
+  ways pending and referenced and is replayed until a way frees. A second
+  trial starts with both ways of its set valid.
 
 Second review, case 1: reorder buffer full
   Trace (``CREDITS`` off): tile 0 is requested in four successive cycles with
@@ -323,19 +331,19 @@ Second review, case 1: reorder buffer full
   fourth reaches stage 3 with the reorder buffer full and its head waiting
   for the fill.
 
-  Bench: hold ``m_axi_arready`` low and request one uncached tile
-  ``ROB_ENTRIES`` + 4 times. ``req_ready`` must fall, no request may be lost,
-  and every window must return in order once the burst is accepted.
+  Bench (``test=hazards``): a miss with a memory latency of 60 cycles is
+  followed by 26 to 33 hits on a cached tile, more than the reorder buffer of
+  16 holds, so lookups wait at their credit check. Then a miss X in a set
+  that holds the unreferenced tiles U and V is followed at once by a request
+  for U. X evicts one of them, and the request for U must not hit the line
+  that X took.
 
 Second review, case 1: miss queue full
   Trace (``CREDITS`` off, a miss queue of one): tiles 0 and 1 are requested on
   successive cycles into an empty set. The second miss reaches stage 3 while
   the miss queue still holds the first.
 
-  Bench: hold ``m_axi_arready`` low and request 20 distinct uncached tiles
-  spread over all sets. Lookups must wait at stage 1 once fewer than four
-  miss queue entries are unreserved, hits included, and every window must
-  return in order after the bursts.
+  Bench: no directed case yet. It comes with the first full pass.
 
 Change applied on the edge of an accept
   Trace (``READY_LOW_BEFORE_APPLY`` off): a register write raises
@@ -343,9 +351,11 @@ Change applied on the edge of an accept
   is still high, a request is accepted, and the change applies on the same
   edge.
 
-  Bench: write REF_BASE_LO of reference 0 with a request for reference 0 at
-  every cycle offset from the write. Every request accepted before the change
-  applies returns the old picture, every later one the new, and none is
+  Bench (``test=config``): a write to REF_BASE_LO, REF_SIZE, REF_PITCH or
+  INVALIDATE of reference 3 is placed at each of 12 cycle offsets in a stream
+  of 40 requests for reference 3. The scoreboard expects the old picture for
+  requests accepted before the cycle in which ``s_axil_bvalid`` shows, either
+  picture in that cycle and the new one after it, and no request may be
   lost.
 
 R7, drain on empty queues
@@ -362,9 +372,10 @@ Acknowledge of the last command
   is taken as acknowledged, and sends its invalidate before the first was
   taken, without a drain of its own.
 
-  Bench: two register writes back to back with the response accepted at
-  once, under traffic. Both must drain, and both references must return the
-  new pictures.
+  Bench (``test=handshake``): whole references are rewritten under traffic,
+  four register writes back to back with ``s_axil_bready`` held high, so that
+  each response is taken at once. Every window must show the picture in force
+  when its request was accepted.
 
 What the models leave out
 -------------------------
@@ -375,10 +386,17 @@ What the models leave out
   reorder buffer of three, and a second bank would need a miss queue of at
   least four at the reservation rule of decision 1.
 - A miss queue reservation of one per lookup in place of four, a reorder
-  buffer of three in place of 32, and one crossbar credit in place of five.
-- Stages 4 to 6 of the window path are one edge, and the four beats of a burst
-  are one event. Read responses with an error, MBIST mode, the clamp
-  arithmetic and the crossbar selects are not modelled.
+  buffer of three in place of 16, and one crossbar credit in place of five.
+- The skid slot and the input register in front of the clamp result register
+  are not modelled. They hold requests in order and change no protocol state.
+- The RTL's replay register, and its kill and replay of the lookup behind a
+  failed one (decision 5), are not in the pipeline model, which keeps the
+  failed lookup in stage 2. Only the bench covers that scheme.
+- The invalidate walk of the RTL (decision 12) is one edge in both models.
+- The read issue, the capture and the output load (edges 5 to 7 of the hit
+  pipeline) are one edge, and the four beats of a burst are one event. Read
+  responses with an error, MBIST mode, the clamp arithmetic and the crossbar
+  selects are not modelled.
 - The pipeline model has no resets, and its drain is the ``clk`` half alone.
   The message model holds the resets and the handshake between the halves,
   but treats a lookup as one step.

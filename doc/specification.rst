@@ -13,8 +13,9 @@ the pictures over an AXI4-Lite slave.
 The SoC has two decoder cores and one instance per core, so we harden the
 block once and place it twice. It is built in ASAP7 for 1.066 GHz (0.938 ns)
 and signed off at SS, 0.63 V, 100 C with 5% OCV, with hold also checked at FF.
-It holds twelve SRAM macros and about 50,000 placed instances, and it is
-implemented as one flat level named ``rfc_top``.
+It holds twelve SRAM macros and was planned at about 50,000 placed
+instances (section Size gives the synthesized count). It is implemented as one
+flat level named ``rfc_top``.
 
 Every port and register, and every case in which two requests meet on one
 address or resource, is specified in *Vailima-RFC interface*. This document
@@ -33,7 +34,7 @@ In normal operation the block works as follows.
   edge still returns 32 defined samples.
 * The clamped window covers at most two tile columns and two tile rows. The
   four tags of that footprint are looked up in one cycle.
-* A request whose tiles are all present returns its window 6 cycles after it
+* A request whose tiles are all present returns its window 7 cycles after it
   was accepted. A request that misses allocates lines at once, the tiles are
   fetched as 64-byte bursts, and the request waits in the reorder buffer (ROB)
   with every request behind it.
@@ -83,8 +84,8 @@ Clock structure
 * Below each root hang four free-running group gates (``rfc_clock_gate``).
   They clock every flop and SRAM macro that has no functional gate. The flow
   spreads these flops over the four gates by location.
-* Functional gates exist in three places only: the fill line buffers, the
-  output FIFO entries and the per-reference registers. Each functional gate
+* Functional gates exist in three places only: the fill unit's row registers,
+  the output FIFO entries and the per-reference registers. Each functional gate
   hangs directly on its root and belongs to one group as a whole, together with
   its flops.
 * Every gate's enable is its functional enable ANDed with the inverse of
@@ -146,9 +147,10 @@ One domain alone
 
 ``rst_n`` alone, with ``lite_clk`` running and ``lite_rst_n`` high:
 
-* Every line becomes invalid, and the ROB, the miss queue, the fill unit, the
-  crossbar and the lookup stages are emptied. Requests that were accepted but
-  not returned are lost, and no window of theirs appears after the reset.
+* Every line becomes invalid, and the clamp's registers, the lookup stages,
+  the ROB, the miss queue, the fill unit and the crossbar are emptied.
+  Requests that were accepted but not returned are lost, and no window of
+  theirs appears after the reset.
 * The AXI4 read port drops ``m_axi_arvalid`` and ``m_axi_rready`` in the cycle
   ``rst_n`` falls. The SoC resets the fabric side of this port with the same
   ``rst_n``, as AXI4 requires, so no beat of an old burst arrives afterwards.
@@ -204,8 +206,8 @@ Mode changes
 
 * ``mbist_mode`` changes only while ``rst_n`` is low, and must be steady from at
   least four ``clk`` cycles before ``rst_n`` rises. It enters on a ``lite_clk``
-  register at the south edge and reaches the ``clk`` domain one ``lite_clk``
-  cycle later.
+  register at the south edge, passes one ``clk`` register, and ``rfc_mbist``
+  samples it four ``clk`` cycles after the synchronized reset has released.
 * ``scan_mode`` changes only while both resets are low. After a scan session
   every flop holds test data, so the block leaves test mode through both
   resets at their minimum length with the functional clocks running.
@@ -247,9 +249,9 @@ Modes
      - ``test_clk``
      - all groups capture on one pulse
 
-``scan_in`` and ``scan_out`` are gated with ``scan_mode`` in the RTL, so case
-analysis holds them constant in ``func`` and ``mbist``. ``scan_out`` is tied low
-in the RTL, and the flow connects it when it stitches the chains.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The flow connects
+both when it stitches the chains, behind gates on ``scan_mode``, so that case
+analysis holds them constant in ``func`` and ``mbist``.
 
 Units and pipeline
 ==================
@@ -263,25 +265,26 @@ Units and pipeline
    * - ``rfc_clamp``
      - clamps the window to the picture, computes the 2x2 tile footprint and
        the per-row and per-column replication selects
-     - input and result registers, skid slot behind ``req_ready``
+     - skid slot behind ``req_ready``, input register, result register
    * - ``rfc_tag_lookup``
      - four tag banks, parallel compare on the merged view, victim choice,
        allocation, replay
      - 4 x ``rfc_sram_32x46``
    * - ``rfc_line_state``
      - per line valid, fill pending, reference count and owning reference, per
-       set LRU
+       set LRU, invalidate walk
      - 256 lines in flops
    * - ``rfc_rob``
      - ``ROB_ENTRIES`` requests in order, head check, read issue, retire
-     - flops
+     - head register with resolved bank addresses, next-entry register,
+       queue of ``ROB_ENTRIES`` - 2, all flops
    * - ``rfc_miss_queue``
      - fill requests in lookup order, tile address, AR issue, return order
-     - 16 entries in flops
+     - 16 entries, six-stage address pipeline and AR skid register, in flops
    * - ``rfc_fill``
      - R channel, line assembly from four 16-byte beats, line write into all
        eight pixel banks
-     - two 512-bit line buffers
+     - 128-bit beat register, three gated 128-bit row registers
    * - ``rfc_pixel_store``
      - eight pixel banks, arbitration between read and fill write
      - 8 x ``rfc_sram_256x64``
@@ -316,31 +319,42 @@ high.
    * - Edge
      - Work in the cycle before the edge, and what the edge stores
    * - 0
-     - request captured in the clamp's input register
+     - request stored in the clamp's input register as it came from the pins
+       (in the skid slot instead if the input register is held)
    * - 1
-     - clamp, footprint and set index computed from that register, tag SRAM
-       addresses presented and the tag banks clocked, clamp results registered
-       in the lookup
+     - clamp, footprint and replication limits computed from the input
+       register, stored in the clamp's result register
    * - 2
-     - both ways of four banks compared on the merged view, victim chosen,
-       result registered
+     - set index, window selects and credit check from the result register,
+       tag SRAM addresses presented and the tag banks clocked, lookup stored in
+       the compare register
    * - 3
-     - line state updated, miss queue written, ROB entry written, allocation's
-       tag write presented and clocked
+     - both ways of four banks compared on the merged view, victim chosen,
+       result stored in the update register
    * - 4
+     - line state updated, miss queue written, allocation's tag write clocked,
+       ROB entry written with its pixel-bank addresses resolved (into the head
+       register when the ROB is empty)
+   * - 5
      - ROB head checked and its read issued, pixel SRAM addresses presented and
        the banks clocked
-   * - 5
-     - 512 bits captured with nothing but wire between SRAM and flop, rows
-       rotated
    * - 6
-     - bytes selected and replicated, window loaded into the output register,
-       ``win_valid`` high from this edge
+     - 512 bits captured with nothing but wire between SRAM and flop
+   * - 7
+     - rows rotated, bytes selected and replicated, window loaded into the
+       output register, ``win_valid`` high from this edge
 
-Hit latency is 6 cycles against the specification's limit of 9. We keep the
-three spare stages for timing closure. If one stage cannot meet 0.938 ns at SS,
-one register stage may be added there (latency 7 or 8), and this table will be
+Hit latency is 7 cycles against the specification's limit of 9, and the
+testbench's workload run measures 7 (``hit_latency_cycles``). Two stages are
+left spare for timing closure. If one stage cannot meet 0.938 ns at SS, one
+register stage may be added there (latency 8 or 9), and this table will be
 changed with it.
+
+The input register in front of the clamp was added after the first placement
+missed ``func`` by 152.6 ps on the path from ``req_ref`` through the clamp. The
+clamp then computed from the pins in the accept cycle, against the rule that
+every input goes straight into a register. It now computes from the input
+register, which costs one cycle of latency.
 
 ``req_ready`` is registered, with a skid slot behind it. ``win_ready`` drives
 the output FIFO's pop and the output register's load enable directly, because
@@ -412,21 +426,27 @@ Merged view and tag writes
 Credits
 -------
 
-A lookup enters stage 1 only when the ROB has a free entry and the miss queue
-has four free entries, both counted after the reservations of the lookups
-already in flight. No lookup ever waits for a ROB or miss-queue entry after its
-tag read, so no compare can work on a tag word that writes ahead of it have
-made stale while it waited.
+A lookup leaves the clamp's result register for its tag read only when the ROB
+has a free entry and the miss queue has four free entries, both counted after
+the reservations of the lookups in the compare and update stages. No lookup
+ever waits for a ROB or miss-queue entry after its tag read, so no compare can
+work on a tag word that writes ahead of it have made stale while it waited.
+The lookup also waits while a replay is pending, while an invalidate walk runs,
+and in a cycle in which a tag write takes one of its banks.
 
 Replay
 ------
 
 A lookup that finds no free way in some bank of its footprint is replayed
-from its tag read. It and every lookup behind it read their tag words again,
-and the replay repeats until a way frees. A compare therefore never uses a
-word older than the tag writes ahead of it. A way always frees, because the
-ROB head's lines are already allocated, its fills complete without any lookup,
-and its retirement lowers the counts.
+from its tag read. It moves into a replay register, which takes the tag port
+ahead of the clamp in the next cycle. The lookup that entered the compare
+stage behind it is killed and replayed after it, so the order is kept. The
+replay repeats until a way frees. A replayed lookup reads its words in a cycle
+without a tag write, because the failed compare sent nothing to the update
+stage. A compare therefore never uses a word older than the tag writes ahead
+of it. A way always frees, because the ROB head's lines are already
+allocated, its fills complete without any lookup, and its retirement lowers
+the counts.
 
 Head and fills
 --------------
@@ -435,8 +455,16 @@ Head and fills
   issues its read when none of its lines is fill pending, the crossbar has a
   credit, and no fill writes the banks in that cycle.
 * A fill that completes in the same cycle is matched against the head's four
-  lines and counts as done, so the head advances in one cycle.
+  lines and counts as done. That fill also takes the banks in that cycle, so
+  the head issues in the next cycle at the earliest.
 * A fill writes all eight banks in one cycle and takes priority over reads.
+* ``rfc_fill`` keeps ``m_axi_rready`` high and stores every beat in its beat
+  register on entry. Beats without ``m_axi_rlast`` go to three gated row
+  registers, rows 0 to 2 in order. The beat with ``m_axi_rlast`` is row 3 and
+  is written in the next cycle straight from the beat register, together with
+  the three rows, into the line slot of the oldest burst in the miss queue. A
+  burst that follows at once overwrites row 0 only after that write, so no
+  second line buffer is needed.
 * Fills return in AR order on the single AXI ID. A fill whose response is not
   OKAY on any beat still completes its line with the data received and sets a
   sticky status bit.
@@ -448,18 +476,33 @@ Configuration drain
   requests and waits until every accepted request has returned its window
   (accepted minus returned is zero). That also means that no fill is
   outstanding.
-* The change is then applied, the valid bits of the lines of the references
-  concerned are cleared, and the write response follows.
-* Requests accepted before the write response use the old values, and requests
-  accepted after it use the new ones.
+* The ``clk`` domain waits three cycles after raising ``accept_stall``, because
+  ``req_ready`` falls one cycle after it and the accept and return pulses are
+  registered. It then acknowledges once accepted minus returned is zero.
+* The change is applied in the ``lite_clk`` domain on the edge that sees the
+  acknowledge, and the request falls. On the ``clk`` edge that sees it fall,
+  ``accept_stall`` and the acknowledge fall and an invalidate pulse starts a
+  walk in the line state. The write response follows once the acknowledge has
+  fallen.
+* The walk clears the valid bits of the lines whose owning reference is in the
+  mask, one reference per cycle over 16 cycles, because a broadcast compare of
+  the owner costs far less than a 16:1 mask select in every line. It runs
+  after every REF or INVALIDATE write, even with an empty mask. No lookup
+  reads its tags from the invalidate pulse until the walk has ended, 17
+  cycles, or 18 when reference 15 is in the mask.
+* Requests accepted before ``req_ready`` fell use the old values. The
+  acknowledge falls one ``clk`` cycle after a ``lite_clk`` edge, so the next
+  ``lite_clk`` edge raises ``s_axil_bvalid``, and ``req_ready`` rises no earlier
+  than that same edge. Every request accepted after it uses the new values and
+  the cleared lines.
 * Commands and status between the domains use a level request and
   acknowledge, held until answered. A new command is raised only after the
   acknowledge of the previous one has fallen, so a ``lite_rst_n`` in mid-command
   cannot leave an acknowledge behind that would answer the next command.
 * While the ``clk`` domain is in reset, writes apply at once.
-* A line's count falls at the read issue, at least two edges before its window
-  can leave. A drain that ends on that window therefore never clears a line
-  whose count is still up.
+* A line's count falls at the read issue, three edges before its window can
+  leave at the earliest. A drain that ends on that window therefore never
+  clears a line whose count is still up.
 
 These rules are model-checked in Murphi before their RTL is written, once as
 messages and once as the lookup pipeline cycle by cycle with its forwarding.
@@ -504,7 +547,7 @@ each bank column stacks four pixel banks.
 
 ::
 
-                north: m_axi_* (fill buffers and miss queue below)
+                north: m_axi_* (fill registers and miss queue below)
      +----------------------------------------------------------------+
      | west strip    | column A   | spine                | column B   |
      | request in    | MY         | bank addresses       | R0         |
@@ -586,18 +629,17 @@ Sizes and margins
 Core area
 ---------
 
-The core area is (cell area at the first synthesis + macro area) / 0.52.
+The core area is (cell area at the first synthesis + macro area) / 0.52. We
+take the synthesis at the chosen ``ROB_ENTRIES`` of 16 (section Size).
 
 * Macro area is 8 x 16.72 x 42.0 um plus 4 x 6.08 x 11.2 um, which is
   5,618 + 272 = 5,890 um\ :sup:`2`.
-* At about 200 x 125 um (25,000 um\ :sup:`2`) the outline holds 13,000
-  um\ :sup:`2` at 52%, which leaves about 7,110 um\ :sup:`2` for standard cells.
-* That agrees with an estimate of about 11,000 flops (ROB 2,700, line state
-  3,200, output FIFO and register 1,300, line buffers 1,000, configuration
-  1,200, capture 570, the rest in the miss queue and the lookup stages). As
-  scan flops of 0.36 um\ :sup:`2` they take about 4,000 um\ :sup:`2`, and about
-  39,000 other cells at an average of 0.08 um\ :sup:`2` take about 3,100
-  um\ :sup:`2`. These are estimates until the first synthesis.
+* Yosys reports 13,406 um\ :sup:`2` for the whole design, with the macros at
+  their Liberty areas of 687.97 and 61.81 um\ :sup:`2`. That leaves about
+  7,660 um\ :sup:`2` of standard cells, 9,790 of them flops.
+* The core area is then (7,660 + 5,890) / 0.52, about 26,000 um\ :sup:`2`, or
+  about 204 x 128 um at 1.6:1. The figures of this document that rest on
+  200 x 125 um hold to within 3%.
 
 Storage
 -------
@@ -605,8 +647,9 @@ Storage
 * 4 tag banks x 32 sets x 2 ways = 256 line slots. 256 x 64 bytes = 16 KB,
   matching 8 pixel banks x 256 words x 8 bytes.
 * A tag word needs 2 x 19 key bits and the macro offers 46, so 8 bits stay 0.
-* The reference count of a line must reach ``ROB_ENTRIES`` plus the three
-  lookups in flight (35 at 32 entries), so it has 6 bits.
+* The reference count of a line is sized for ``ROB_ENTRIES`` plus three (19 at
+  16 entries), so it has 5 bits. A count rises only when its lookup enters the
+  ROB and falls at the read issue, so it never exceeds ``ROB_ENTRIES``.
 
 Timing budgets per stage
 ------------------------
@@ -627,19 +670,23 @@ on the SRAM views are estimates.
    * - flop to flop, also ``clk`` to ``lite_clk`` and back
      - 938 - 28 - 20 setup, then / 1.05
      - about 740 ps after clock-to-output
-   * - tag SRAM to lookup register (edge 2)
+   * - clamp input register to result register (edge 1)
+     - 938 - 28 - 20 setup, then / 1.05
+     - about 740 ps for the 17-bit clamp compares, footprint and replication
+       limits
+   * - clamp result register to tag SRAM inputs (edge 2)
+     - 938 - 28 - 55 SRAM setup, then / 1.05
+     - about 700 ps for set index, credit check and replay select
+   * - tag SRAM to update register (edge 3)
      - 938 - 28 - 240 - 20
      - about 620 ps for merge, compare, way select and victim choice
-   * - pixel SRAM to capture register (edge 5)
+   * - ROB head to pixel SRAM inputs (edge 5)
+     - 938 - 28 - 55, then / 1.05
+     - about 700 ps for head check, issue, the select between read and fill
+       address and the M6 crossing of column A
+   * - pixel SRAM to capture register (edge 6)
      - 938 - 28 - 240 - 20
      - about 620 ps of wire only, no logic
-   * - ROB head to pixel SRAM inputs (edge 4)
-     - 938 - 28 - 55 SRAM setup, then / 1.05
-     - about 700 ps for head check, issue, address select and the M6 crossing
-       of column A
-   * - lookup stage 1 to tag SRAM inputs (edge 1)
-     - 938 - 28 - 55, then / 1.05
-     - about 700 ps for clamp, footprint, set index and credit check
 
 Port budgets
 ------------
@@ -676,7 +723,7 @@ Port delays count from the mean clock arrival at the port registers.
    * - ``m_axi_arready``
      - 515 ps
      - 395 ps
-     - about 355 ps for the enable of about 55 AR flops
+     - about 355 ps for the enable of about 36 AR flops
    * - south, ``lite_clk``
      - 940 ps
      - 1876 - 940 - 28 = 908 ps
@@ -717,8 +764,8 @@ Hold
   links are short. Hold buffers go where the skew between gate branches of one
   group exceeds the margin above. The crossing between the two trees has its
   lockup latch.
-* Hold buffers must stay under 8% of cell area, about 570 um\ :sup:`2` at the
-  expected cell area. SLVT cells must stay at or under 25% of cells.
+* Hold buffers must stay under 8% of cell area, about 610 um\ :sup:`2` at the
+  synthesized cell area. SLVT cells must stay at or under 25% of cells.
 
 Crossbar slots
 --------------
@@ -736,11 +783,13 @@ register.
 Miss queue depth
 ----------------
 
-A lookup reserves four miss-queue entries (one per tag bank) before its tag
-read and holds the reservation until the miss queue is written at edge 3.
-With three lookups in flight, the next one needs 3 x 4 + 4 = 16 free entries to
-enter without a stall. A depth of 16 lets the pipeline run at full rate from an
-empty queue. It also bounds the fills in flight to 16 tiles (1 KB). At a
+Every lookup, hits included, reserves four miss-queue entries (one per tag
+bank) before its tag read and holds the reservation until the miss queue is
+written at edge 4. With two lookups in flight (compare and update stages), the
+next one needs 2 x 4 + 4 = 12 free entries to enter without a stall. An entry
+stays taken until its line is written, so a depth of 16 keeps the pipeline at
+full rate while up to four tiles are outstanding. It also bounds the fills in
+flight to 16 tiles (1 KB). At a
 memory round trip of 200 ns that allows about 5 GB/s of fill, well above the
 fill rate of a cache that mostly hits.
 
@@ -759,38 +808,45 @@ budget.
 Scan chain length
 -----------------
 
-With about 11,000 flops, each of the 16 chains holds about 690 flops. Each
-group shifts on every fourth ``test_clk`` edge, so loading one pattern takes
-about 2,760 edges, or 27.6 us at 100 MHz (estimate until the chains are
-stitched).
+The synthesis has 9,790 flops, so without the four sequencer flops each of the
+16 chains holds about 612. Each group shifts on every fourth ``test_clk`` edge,
+so loading one pattern takes about 2,448 edges, or 24.5 us at 100 MHz
+(estimate until the chains are stitched).
 
 Size
 ====
 
-``ROB_ENTRIES`` starts at 32, and the accepted range is 16 to 48. The
-hit-under-miss depth follows it. With the head waiting on a miss, up to 31
-requests behind it are held, which covers a fill that returns within about
-30 cycles of its miss without stopping the requester. An entry holds
-84 bits (four need bits, four slots of 6 bits and 56 bits of window selects),
-so 32 entries are about 2,700 flops.
-
-We set ``ROB_ENTRIES`` from the first synthesis count. It stays at 32 while the
-core area formula gives an outline of about 200 x 125 um. Otherwise it drops in
-steps of 8, and never below 16.
+``ROB_ENTRIES`` was planned at 32, with 16 to 48 accepted, and the
+hit-under-miss depth follows it. We set it from the first synthesis (Yosys,
+slow corner). Cell counts include the twelve macros.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - instances at the first synthesis (``ROB_ENTRIES`` = 32)
-     - **to be filled from the first synthesis run**
-   * - cell area at the first synthesis
-     - **to be filled from the first synthesis run**
-   * - core area from the formula
-     - **to be filled from the first synthesis run**
+   * - cells at synthesis, ``ROB_ENTRIES`` = 32
+     - 67,447
+   * - cells at synthesis, ``ROB_ENTRIES`` = 16
+     - 59,883
+   * - flops at synthesis, ``ROB_ENTRIES`` = 16
+     - 9,790
+   * - standard-cell area at synthesis, ``ROB_ENTRIES`` = 16
+     - about 7,660 um\ :sup:`2`
    * - ``ROB_ENTRIES`` chosen
-     - 32 until the first synthesis run
+     - 16
+
+16 is the accepted value nearest the planned 50,000 instances, so
+``ROB_ENTRIES`` is 16, and the hit-under-miss depth is 16 with it. The count
+stays above the estimate because the line state and lookup logic (about 20,000
+cells) and the configuration registers are sized by function, not by
+``ROB_ENTRIES``.
+
+With the head waiting on a miss, up to 15 requests behind it are held in the
+ROB, and three more in the clamp's skid slot, input register and result
+register, before ``req_ready`` falls. An entry holds 84 bits (four need bits,
+four slots of 6 bits and 56 bits of window selects), so the 16 entries and the
+head's resolved bank addresses take about 1,400 flops.
 
 Verification
 ============

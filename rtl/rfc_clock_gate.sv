@@ -12,6 +12,8 @@ module rfc_clock_gate (
 
   assign functional_enable = enable & ~scan_mode;
 
+  // Kept although a group gate drives nothing until the flow moves flops onto it.
+  (* keep *)
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (functional_enable),

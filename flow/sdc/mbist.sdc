@@ -1,0 +1,66 @@
+# CLOCKS
+create_clock -name clk -period 938 [get_ports clk]
+# lite_clk is clk divided by two outside the block, so its rising edges meet every other clk edge.
+create_clock -name lite_clk -period 1876 -waveform {0 938} [get_ports lite_clk]
+# test_clk reaches only the stagger sequencer here, which scan_en holds cleared.
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they carry twice the variation.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# MODE
+set_case_analysis 0 [get_ports scan_mode]   ;# functional clocks through the root muxes, scan ports gated off
+set_case_analysis 0 [get_ports scan_en]     ;# flops load functional data
+set_case_analysis 1 [get_ports mbist_mode]  ;# March C- on all twelve macros, no requests accepted
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# WEST: REQUEST AND WINDOW
+set west_inputs [get_ports {req_valid req_ref[*] req_x[*] req_y[*] win_ready}]
+set west_outputs [get_ports {req_ready win_valid win_data[*]}]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 375 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 375 $west_outputs
+set_output_delay {*}$outside -min 0 $west_outputs
+
+# NORTH: AXI4 READ MASTER
+set north_inputs [get_ports {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}]
+set north_outputs [get_ports {m_axi_araddr[*] m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_arvalid m_axi_rready}]
+set_input_delay {*}$outside -max 515 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 515 $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs
+
+# SOUTH: AXI4-LITE AND TEST PINS
+set south_inputs [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+  s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready scan_mode scan_en scan_in[*] mbist_mode}]
+set south_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
+  s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[*] mbist_done mbist_fail}]
+set lite_outside [at_mean_arrival lite_clk]
+set_input_delay {*}$lite_outside -max 940 $south_inputs
+set_input_delay {*}$lite_outside -min 0 $south_inputs
+set_output_delay {*}$lite_outside -max 940 $south_outputs
+set_output_delay {*}$lite_outside -min 0 $south_outputs
+
+# RESETS
+# rst_n is asynchronous at the pin. Its synchronizer and the handshake gates must see it within one clk period.
+set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n is asynchronous at the pin, so it has no hold relation to clk.
+set_false_path -hold -from [get_ports rst_n]
+# lite_rst_n is asynchronous at the pin. Its synchronizer and the handshake gates must see it within one lite_clk period.
+set_max_delay 1876 -ignore_clock_latency -from [get_ports lite_rst_n]
+# lite_rst_n is asynchronous at the pin, so it has no hold relation to lite_clk.
+set_false_path -hold -from [get_ports lite_rst_n]

@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Each row is one flow run of ``rfc_top``. Setup and hold are the worst slack at
+the slow corner in ``func`` (``mbist`` gave the same figures in every run so
+far), from ``make place-timing`` with ideal clocks and placement parasitics
+until the clock tree exists. Cells are standard cells without taps, and the
+area is their area without macros. A record below each run that decided
+something gives the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - Setup (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - trial-rob32
+     - before 89c2fa5
+     - placed
+     - -152.6
+     - -16,190
+     - not read
+     - not routed
+     - not routed
+     - 65,407
+     - not kept
+     - :doc:`trial-rob32`
+   * - trial-rob16
+     - 89c2fa5
+     - placed
+     - +14.0
+     - 0
+     - +10.3
+     - not routed
+     - not routed
+     - 57,965
+     - 8,282
+     - :doc:`trial-rob16`
