@@ -45,3 +45,14 @@ something gives the diagnosis and the fix.
      - 57,965
      - 8,282
      - :doc:`trial-rob16`
+   * - trial-keep
+     - 7fc40fa
+     - placed
+     - +21.6
+     - 0
+     - +10.2
+     - not routed
+     - not routed
+     - 58,390
+     - 8,336
+     - none (same design as trial-rob16, with the group gates kept in synthesis)

@@ -1,0 +1,300 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import os
+import random
+import re
+import sys
+import time
+
+from reset_xsim import ROOT, compile_and_run, declarations, instance, kit_models, top_ports
+
+TEST_PERIOD_NS = 10.0
+CAPTURE_EDGES = 2
+MINIMUM_SHIFTS = 32
+SEQUENTIAL_DELAY_NS = 0.01
+FLOP = re.compile(r"^S?DFF?(H|L)")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
+
+
+# NETLIST
+def flops(netlist, top):
+    """Returns {instance: (master, clock pin edge)} for every edge-triggered cell of the top module."""
+    with open(netlist) as handle:
+        text = handle.read()
+    start = re.search(rf"^\s*module\s+\\?{re.escape(top)}\s*\(", text, re.M)
+    end = text.find("endmodule", start.end()) if start else -1
+    if end < 0:
+        sys.exit(f"FAIL module {top} not found in {netlist}")
+    found = {}
+    for master, name, pins in INSTANCE.findall(text[start.end():end]):
+        match = FLOP.match(master)
+        if match:
+            if "CLK" not in dict(PIN.findall(pins)):
+                sys.exit(f"FAIL flop {plain(name)} ({master}) has no CLK connection")
+            found[plain(name)] = (master, "posedge" if match.group(1) == "H" else "negedge")
+    return found
+
+
+# CHAIN DESCRIPTION
+def names(entries):
+    """A list of instance names, given either as strings or as objects with an instance key."""
+    return [plain(entry["instance"] if isinstance(entry, dict) else entry) for entry in entries]
+
+
+def read_chains(path):
+    """Reads the chain description by key. The stitcher nests some lists in
+    objects (sequencer instances, shift sequence edges, lockup latches) and
+    lists the lockup latches among a chain's cells, so both forms are read."""
+    with open(path) as handle:
+        description = json.load(handle)
+
+    chains = []
+    for entry in sorted(description["chains"], key=lambda chain: chain["index"]):
+        lockups = set(names(entry.get("lockup", entry.get("lockup_latches", []))))
+        chains.append({
+            "index": entry["index"],
+            "group": entry["group"],
+            "scan_in": entry["scan_in"],
+            "scan_out": entry["scan_out"],
+            "length": entry["length"],
+            "inversion": entry.get("inversion", entry.get("inversion_parity")),
+            "flops": [name for name in names(entry["cells"]) if name not in lockups],
+            "lockups": len(lockups),
+        })
+
+    sequence = description["shift_sequence"]
+    if isinstance(sequence, dict):
+        sequence = [edge["group"] for edge in sorted(sequence["edges"], key=lambda edge: edge["edge"])]
+    sequencer = description.get("sequencer", [])
+    if isinstance(sequencer, dict):
+        sequencer = sequencer["instances"]
+    group_flops = {}
+    for group in description.get("groups", []):
+        count = group.get("flop_count", group.get("flops"))
+        group_flops[group.get("group", group.get("index"))] = len(count) if isinstance(count, list) else count
+    return chains, sequence, names(sequencer), group_flops
+
+
+def schedule(chains, sequence, shifts, seed):
+    """Random scan_in bits for every chain, and the scan_in vector to present before each edge."""
+    generator = random.Random(seed)
+    data = {chain["index"]: [generator.randint(0, 1) for _ in range(shifts)] for chain in chains}
+    edges = shifts * len(sequence)
+    vectors = []
+    current = [0] * len(chains)
+    done = {group: 0 for group in sequence}
+    for edge in range(edges):
+        group = sequence[edge % len(sequence)]
+        for position, chain in enumerate(chains):
+            if chain["group"] == group:
+                current[position] = data[chain["index"]][done[group]]
+        done[group] += 1
+        vectors.append("".join(str(bit) for bit in reversed(current)))
+    return data, vectors
+
+
+# TESTBENCH
+def testbench(top, ports, chains, flop_pins, edges, stimulus_file):
+    names = {name for _, _, name in ports}
+    for name in ("test_clk", "scan_mode", "scan_en"):
+        if name not in names:
+            sys.exit(f"FAIL {top} has no port {name}")
+
+    lines = ["`timescale 1ns/1ps", "module scan_shift_tb;"]
+    lines += declarations(ports)
+    lines += instance(top, ports)
+    lines += [
+        f"  reg [{len(chains) - 1}:0] stimulus [0:{edges - 1}];",
+        "  integer edge_index = -1;",
+        "  integer clocked = 0;",
+        "  integer sequencer_clocked = 0;",
+        "  reg shifting = 1'b0;",
+    ]
+
+    # Functional clocks stop and both resets stay low, as in a scan session.
+    lines += ["", "  // STIMULUS", "  initial begin"]
+    for direction, width, name in ports:
+        if direction == "input":
+            lines.append(f"    {name} = '0;")
+    lines += [
+        f'    $readmemb("{stimulus_file}", stimulus);',
+        "    scan_mode = 1'b1;",
+        f"    repeat ({CAPTURE_EDGES}) begin",
+        f"      #({TEST_PERIOD_NS / 2});",
+        "      test_clk = 1'b1;",
+        f"      #({TEST_PERIOD_NS / 2});",
+        "      test_clk = 1'b0;",
+        "    end",
+        "    scan_en = 1'b1;",
+        "    shifting = 1'b1;",
+        f"    repeat ({edges}) begin",
+        "      edge_index = edge_index + 1;",
+    ]
+    for position, chain in enumerate(chains):
+        lines.append(f"      {chain['scan_in']} = stimulus[edge_index][{position}];")
+    outputs = ", ".join(chain["scan_out"] for chain in chains)
+    strobe = '$display("EDGE %0d %0d %0d %b", {}, clocked, sequencer_clocked, {{' + outputs + '}});'
+
+    # Outputs are strobed at the end of the low phase, where a lockup latch at
+    # the end of a chain has passed its data.
+    lines += [
+        f"      #({TEST_PERIOD_NS / 2});",
+        "      if (edge_index > 0)",
+        "        " + strobe.format("edge_index - 1"),
+        "      clocked = 0;",
+        "      sequencer_clocked = 0;",
+        "      test_clk = 1'b1;",
+        f"      #({TEST_PERIOD_NS / 2});",
+        "      test_clk = 1'b0;",
+        "    end",
+        f"    #({TEST_PERIOD_NS / 2});",
+        "    " + strobe.format("edge_index"),
+        '    $display("END");',
+        "    $finish;",
+        "  end",
+    ]
+
+    # Every flop's clock pin is watched, so a glitch or a wrong group shows in the count.
+    lines += ["", "  // CLOCKED FLOPS"]
+    for name, (edge, counter) in flop_pins.items():
+        lines.append(f"  always @({edge} dut.{escaped(name)}.CLK) if (shifting) {counter} = {counter} + 1;")
+    lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# JUDGEMENT
+def judge(output, chains, sequence, sequencer, group_flops, data, scan_flops):
+    samples = [line.split() for line in output.splitlines() if line.startswith("EDGE ")]
+    expected_edges = len(data[chains[0]["index"]]) * len(sequence)
+    failures = 0
+    if len(samples) != expected_edges:
+        print(f"FAIL simulation printed {len(samples)} of {expected_edges} edges")
+        return 1
+
+    # Clocked flops per edge
+    limit = scan_flops / 4 + 1
+    by_group = {}
+    for _, edge, clocked, _, _ in samples:
+        group = sequence[int(edge) % len(sequence)]
+        by_group.setdefault(group, set()).add(int(clocked))
+    worst = max(int(sample[2]) for sample in samples)
+    over = [sample for sample in samples if int(sample[2]) > limit]
+    for group in sorted(by_group):
+        counts = sorted(by_group[group])
+        stated = group_flops.get(group)
+        detail = f"group {group}: {counts[0]}" + (f" to {counts[-1]}" if len(counts) > 1 else "") + " flops per edge"
+        if stated is not None and counts != [stated]:
+            print(f"FAIL {detail}, the description gives {stated}")
+            failures += 1
+        else:
+            print(f"PASS {detail}" + (f", as described" if stated is not None else ""))
+    sequencer_counts = sorted({int(sample[3]) for sample in samples})
+    print(f"     sequencer ({len(sequencer)} flops, not counted): {', '.join(map(str, sequencer_counts))} per edge")
+    if over:
+        print(f"FAIL {len(over)} edges clock more than a quarter of {scan_flops} scan flops plus one ({limit:.2f}), "
+              f"first at edge {over[0][1]}, worst {worst}")
+        failures += 1
+    else:
+        print(f"PASS at most {worst} flops on one edge, limit {limit:.2f} "
+              f"(a quarter of {scan_flops} scan flops plus one)")
+
+    # Data through each chain
+    for position, chain in enumerate(chains):
+        group = chain["group"]
+        length = chain["length"]
+        inversion = chain["inversion"]
+        outputs = [sample[4][position] for sample in samples if sequence[int(sample[1]) % len(sequence)] == group]
+        sent = data[chain["index"]]
+        wrong = []
+        for shift in range(length, len(outputs) + 1):
+            expected = str(sent[shift - length] ^ inversion)
+            if outputs[shift - 1] != expected:
+                wrong.append(shift)
+        checked = len(outputs) - length + 1
+        label = f"chain {chain['index']} (group {group}, {length} flops, {chain['lockups']} lockup, " \
+                f"inversion {inversion})"
+        if wrong:
+            print(f"FAIL {label}: {len(wrong)} of {checked} bits wrong, first after shift {wrong[0]}")
+            failures += 1
+        else:
+            print(f"PASS {label}: {checked} bits out as shifted in")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Staggered scan shift simulation of a stitched netlist in Icarus.")
+    parser.add_argument("chains", help="chain description (scan_chains.json)")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="rfc_top")
+    parser.add_argument("--work", default="build/sim/scan_shift")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--shifts", type=int, help="shifts per group (default: twice the longest chain, at least 32)")
+    arguments = parser.parse_args()
+
+    os.chdir(ROOT)
+    for path in (arguments.chains, arguments.netlist):
+        if not os.path.isfile(path):
+            print(f"FAIL {path} not found, nothing was simulated")
+            return 1
+    os.makedirs(arguments.work, exist_ok=True)
+    started = time.time()
+
+    chains, sequence, sequencer, group_flops = read_chains(arguments.chains)
+    unshifted = sorted({chain["group"] for chain in chains} - set(sequence))
+    if len(set(sequence)) != len(sequence) or unshifted:
+        print(f"FAIL shift sequence {sequence} must name each group of the chains once")
+        return 1
+    failures = 0
+    for chain in chains:
+        if len(chain["flops"]) != chain["length"] or chain["inversion"] not in (0, 1):
+            print(f"FAIL chain {chain['index']}: length {chain['length']} with {len(chain['flops'])} flops, "
+                  f"inversion {chain['inversion']}")
+            failures += 1
+    chain_cells = {name for chain in chains for name in chain["flops"]}
+    scan_flops = len(chain_cells)
+
+    netlist_flops = flops(arguments.netlist, arguments.top)
+    absent = sorted((chain_cells | set(sequencer)) - set(netlist_flops))
+    if absent:
+        print(f"FAIL {len(absent)} flops of the description are not in the netlist, first {absent[0]}")
+        return 1
+    flop_pins = {name: (edge, "sequencer_clocked" if name in sequencer else "clocked")
+                 for name, (_, edge) in netlist_flops.items()}
+
+    shifts = arguments.shifts or max(2 * max(chain["length"] for chain in chains), MINIMUM_SHIFTS)
+    data, vectors = schedule(chains, sequence, shifts, arguments.seed)
+    stimulus = os.path.join(arguments.work, "scan_in.mem")
+    with open(stimulus, "w") as handle:
+        handle.write("\n".join(vectors) + "\n")
+    bench = os.path.join(arguments.work, "scan_shift_tb.v")
+    ports = top_ports(arguments.netlist, arguments.top)
+    with open(bench, "w") as handle:
+        handle.write(testbench(arguments.top, ports, chains, flop_pins, len(vectors), os.path.abspath(stimulus)))
+
+    sources = [bench, arguments.netlist] + kit_models(arguments.work, SEQUENTIAL_DELAY_NS)
+    output, log = compile_and_run(sources, "scan_shift_tb", arguments.work, "scan_shift")
+    if output is None or "\nEND" not in output:
+        print(f"FAIL simulation did not finish, see {log}")
+        return 1
+
+    off_chain = len(netlist_flops) - scan_flops - len(sequencer)
+    print(f"netlist {arguments.netlist}, {len(chains)} chains, {scan_flops} scan flops, {len(sequencer)} in the "
+          f"sequencer, {off_chain} others, sequence {sequence}, {shifts} shifts per group, seed {arguments.seed}")
+    failures += judge(output, chains, sequence, sequencer, group_flops, data, scan_flops)
+    print(f"scan_shift_sim: {'FAIL' if failures else 'PASS'}, {failures} failures ({time.time() - started:.0f} s)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
