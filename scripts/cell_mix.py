@@ -97,4 +97,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # openroad -python reports a SystemExit as an error and exits 1, so leave directly.
+    status = main()
+    sys.stdout.flush()
+    sys.stderr.flush()
+    os._exit(status)
