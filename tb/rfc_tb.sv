@@ -3,9 +3,10 @@
 module rfc_tb;
   import rfc_tb_pkg::*;
 
-  localparam int LITE_TIMEOUT = 3000;                  // lite_clk cycles for one AXI4-Lite transfer
-  localparam int IDLE_TIMEOUT = 4000;                  // clk cycles without a window while requests are due
-  localparam int ROB_DEPTH    = 32;                    // planned reorder buffer entries
+  localparam int LITE_TIMEOUT   = 3000;                // lite_clk cycles for one AXI4-Lite transfer
+  localparam int IDLE_TIMEOUT   = 4000;                // clk cycles without a window while requests are due
+  localparam int ROB_DEPTH      = 32;                  // planned reorder buffer entries
+  localparam int MBIST_OVERHEAD = 32;                  // clk cycles of reset, mode and result registers
 
   // CLOCKS
   real    period_ns;
@@ -1051,6 +1052,94 @@ module rfc_tb;
       request(key % 3, 16 * tile_x[key] + random_between(-2, 8), 4 * tile_y[key] + random_between(-1, 0));
     end
     wait_idle();
+
+    sweep_lines();
+  endtask
+
+  // LINE SWEEP
+  // Tiles (0..15, 0..7) of a 256x32 picture fall on every set of every tag bank
+  // once, so each step below acts on all 256 line slots.
+  localparam int SWEEP_COLUMNS = 16;
+  localparam int SWEEP_ROWS    = 8;
+
+  task automatic sweep_request(input int index, input int repeats);
+    for (int tile_y = 0; tile_y < SWEEP_ROWS; tile_y++) begin
+      for (int tile_x = 0; tile_x < SWEEP_COLUMNS; tile_x++) begin
+        for (int copy = 0; copy < repeats; copy++) begin
+          request_tile(index, tile_x, tile_y);
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  task automatic sweep_expect(input int index, input int count, input string label);
+    for (int tile_y = 0; tile_y < SWEEP_ROWS; tile_y++) begin
+      for (int tile_x = 0; tile_x < SWEEP_COLUMNS; tile_x++) begin
+        expect_bursts(index, tile_x, tile_y, count, label);
+      end
+    end
+  endtask
+
+  // References 0 and 15 differ in every owner bit, and each is invalidated in
+  // each way. Five requests per tile behind a miss lift a line's count past four.
+  task automatic sweep_lines();
+    localparam int FIRST  = 0;
+    localparam int SECOND = 15;
+    localparam int THIRD  = 6;
+
+    memory_latency = 40;
+    request_gap_percent = 0;
+    write_register(INVALIDATE_ADDRESS, 32'hFFFF);
+    region_count++;
+    write_reference(FIRST, make_picture(FIRST, region_count, 256, 32));
+    write_reference(SECOND, make_picture(SECOND, region_count, 256, 32));
+    write_reference(THIRD, make_picture(THIRD, region_count, 256, 32));
+
+    // Fill both ways with stacked requests
+    sweep_request(FIRST, 5);
+    sweep_request(SECOND, 5);
+    sweep_expect(FIRST, 1, "sweep fill");
+    sweep_expect(SECOND, 1, "sweep fill");
+
+    // Invalidate each reference in its own way
+    write_register(INVALIDATE_ADDRESS, 32'(1) << FIRST);
+    sweep_request(SECOND, 1);
+    sweep_request(FIRST, 1);
+    sweep_expect(SECOND, 1, "hit after invalidating the other reference");
+    sweep_expect(FIRST, 2, "miss after invalidate");
+    write_register(INVALIDATE_ADDRESS, 32'(1) << SECOND);
+    sweep_request(FIRST, 1);
+    sweep_request(SECOND, 1);
+    sweep_expect(FIRST, 2, "hit after invalidating the other reference");
+    sweep_expect(SECOND, 2, "miss after invalidate");
+
+    // Swap the ways and invalidate again
+    write_register(INVALIDATE_ADDRESS, (32'(1) << FIRST) | (32'(1) << SECOND));
+    sweep_request(SECOND, 1);
+    sweep_request(FIRST, 1);
+    write_register(INVALIDATE_ADDRESS, 32'(1) << FIRST);
+    sweep_request(SECOND, 1);
+    sweep_request(FIRST, 1);
+    write_register(INVALIDATE_ADDRESS, 32'(1) << SECOND);
+    sweep_request(FIRST, 1);
+    sweep_request(SECOND, 1);
+    sweep_expect(FIRST, 4, "swapped ways");
+    sweep_expect(SECOND, 4, "swapped ways");
+
+    // The least recently used tile goes, in one way and then the other
+    sweep_request(SECOND, 1);
+    sweep_request(THIRD, 1);
+    sweep_request(SECOND, 1);
+    sweep_expect(SECOND, 4, "recently used tile kept");
+    sweep_expect(THIRD, 1, "eviction");
+    sweep_request(THIRD, 1);
+    sweep_request(FIRST, 1);
+    sweep_request(THIRD, 1);
+    sweep_expect(THIRD, 1, "recently used tile kept");
+    sweep_expect(FIRST, 5, "least recently used tile evicted");
+    sweep_request(SECOND, 1);
+    sweep_expect(SECOND, 5, "least recently used tile evicted");
   endtask
 
   // Requests every cycle around one register write, so the write meets each offset
@@ -1068,6 +1157,25 @@ module rfc_tb;
       end
     join
     wait_idle();
+  endtask
+
+  // Every field of every reference with random data, size first, then again
+  // under random strobes, so a write that reaches another field or lane shows
+  task automatic walk_reference_registers();
+    int order[4] = '{REF_SIZE, REF_BASE_LO, REF_BASE_HI, REF_PITCH};
+    for (int index = 0; index < 16; index++) begin
+      foreach (order[position]) begin
+        write_register(ref_register(index, order[position]), $urandom);
+      end
+      check_reference_readback(index);
+      foreach (order[position]) begin
+        write_register(ref_register(index, order[position]), $urandom, OKAY, 4'($urandom_range(15)));
+      end
+      check_reference_readback(index);
+    end
+    for (int index = 0; index < 16; index++) begin
+      write_reference(index, random_picture(index, 1));
+    end
   endtask
 
   task automatic test_config();
@@ -1105,6 +1213,7 @@ module rfc_tb;
     expect_register(ref_register(2, REF_SIZE), {2'b0, bench_refs[2].height_m1, 16'h0042});
     expect_register(ref_register(2, REF_BASE_LO), {8'hAB, bench_refs[2].base[23:6], 6'b0});
     write_reference(2, random_picture(2, 1));
+    walk_reference_registers();
 
     // R7: reference writes and invalidates at every offset of a request stream
     picture = make_picture(3, 0, 300, 70);
@@ -1279,11 +1388,15 @@ module rfc_tb;
   endtask
 
   task automatic test_mbist();
+    longint release_cycle;
+    int     done_cycles;
+
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
     mbist_mode = 1'b1;
     repeat (16) @(posedge clk);
     set_resets(1'b1, 1'b1, 1'b1);
+    release_cycle = cycle;
     repeat (8) @(posedge clk);
     if (mbist_done) begin
       fail("mbist_done high right after reset");
@@ -1304,8 +1417,16 @@ module rfc_tb;
         fail("request accepted in MBIST mode");
       end
     end
+    done_cycles = int'(cycle - release_cycle);
     @(negedge clk);
     req_valid = 1'b0;
+
+    // March C- makes 10 operations on each of 256 words at one per cycle, so an
+    // earlier mbist_done means words were skipped.
+    if (done_cycles < 10 * 256 || done_cycles > 10 * 256 + MBIST_OVERHEAD) begin
+      fail($sformatf("mbist_done after %0d cycles, expected %0d to %0d", done_cycles, 10 * 256,
+                     10 * 256 + MBIST_OVERHEAD));
+    end
     repeat (8) @(posedge clk);
     if (mbist_fail) begin
       fail("mbist_fail high");
@@ -1313,7 +1434,7 @@ module rfc_tb;
     request_driver_on = 1'b1;
     expect_register(MBIST_FAIL_ADDRESS, 32'h0, 32'hFFF);
     expect_register(STATUS_ADDRESS, 32'h100, 32'h300);
-    $display("FIGURE mbist_cycles %0d", cycle);
+    $display("FIGURE mbist_cycles %0d", done_cycles);
 
     // Leave MBIST through reset and run normal traffic
     set_resets(1'b1, 1'b0, 1'b0);
