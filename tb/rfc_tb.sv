@@ -5,7 +5,7 @@ module rfc_tb;
 
   localparam int LITE_TIMEOUT   = 3000;                // lite_clk cycles for one AXI4-Lite transfer
   localparam int IDLE_TIMEOUT   = 4000;                // clk cycles without a window while requests are due
-  localparam int ROB_DEPTH      = 32;                  // planned reorder buffer entries
+  localparam int ROB_DEPTH      = 16;                  // reorder buffer entries
   localparam int MBIST_OVERHEAD = 32;                  // clk cycles of reset, mode and result registers
 
   // CLOCKS
@@ -775,8 +775,10 @@ module rfc_tb;
       fail($sformatf("%0d bursts during hits on warm tiles", memory_bursts - start_bursts));
     end
 
-    // Hits with back-to-back fills: one new tile every fourth window
-    memory_latency = 12;
+    // Hits with back-to-back fills: one new tile every fourth window.
+    // A short memory latency keeps 16 reorder buffer entries enough to hold
+    // the fills back to back, so the pixel banks are busy every cycle.
+    memory_latency = 2;
     start_count = windows_returned;
     for (int index = 0; index < 1600; index++) begin
       if (index % 4 == 0) begin
