@@ -201,7 +201,26 @@ module rfc_miss_queue
   assign m_axi_arburst = 2'd1;
 
   // POINTERS AND COUNTS
+  // Both neighbours of the sent count are ready before arready arrives, so
+  // arready only selects among them.
+  logic [COUNT_BITS-1:0] sent_up;
+  logic [COUNT_BITS-1:0] sent_down;
+  logic [COUNT_BITS-1:0] sent_next;
+  logic                  return_next;
+
   assign address_sent = m_axi_arvalid & m_axi_arready;
+  assign sent_up      = sent_count + 1'b1;
+  assign sent_down    = sent_count - 1'b1;
+
+  always_comb begin
+    if (return_pop) begin
+      sent_next   = address_sent ? sent_count : sent_down;
+      return_next = address_sent | (sent_count != COUNT_BITS'(1));
+    end else begin
+      sent_next   = address_sent ? sent_up : sent_count;
+      return_next = address_sent | return_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -221,13 +240,8 @@ module rfc_miss_queue
         return_pointer <= wrap({1'b0, return_pointer} + 1'b1);
       end
       waiting_count <= waiting_count + COUNT_BITS'(miss_count) - COUNT_BITS'(fetch);
-      if (address_sent & ~return_pop) begin
-        sent_count   <= sent_count + 1'b1;
-        return_valid <= 1'b1;
-      end else if (return_pop & ~address_sent) begin
-        sent_count   <= sent_count - 1'b1;
-        return_valid <= sent_count != COUNT_BITS'(1);
-      end
+      sent_count    <= sent_next;
+      return_valid  <= return_next;
       free_count    <= free_count - 5'(miss_count) + 5'(return_pop);
     end
   end
