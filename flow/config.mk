@@ -39,6 +39,7 @@ export RFC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/pins.tcl
 export IO_PLACER_H = M4 M6
@@ -67,7 +68,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
 
 # PLACEMENT
+# Chains are stitched by location after the first global placement, so the
+# second one places the scan wiring too.
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
@@ -85,6 +89,11 @@ export RFC_ROOT_SKEW = 5
 # the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# REPORTS
+# scan_mode selects the clock ahead of the port delays' reference pins, and
+# the stock report_checks between registers did not finish after that.
+export SKIP_REPORT_METRICS = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

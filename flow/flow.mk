@@ -18,7 +18,7 @@ ORFS = $(call orfs_in,$(FLOW_VARIANT))
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/rfc_top/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place place-timing picture early check-floorplan cts grt route final eco flow-clean
+.PHONY: check-scan synth floorplan place place-timing picture early check-floorplan cts grt route final eco flow-clean
 
 synth:
 	$(ORFS) synth
@@ -62,6 +62,9 @@ picture:
 	QT_QPA_PLATFORM=offscreen FLOW_SCRIPTS=$(FLOW_ROOT)/flow/scripts RFC_ODB=$(FLOW_RESULTS)/$(RFC_PICTURE_STAGE).odb \
 		RFC_PICTURE=$(FLOW_REPORTS)/$(RFC_PICTURE_STAGE).png RFC_PICTURE_RESOLUTION=0.35 \
 		openroad -no_splash -exit $(FLOW_ROOT)/flow/scripts/picture.tcl
+
+check-scan: place
+	python3 $(FLOW_ROOT)/scripts/check_scan.py --chains $(FLOW_RESULTS)/scan_chains.json --placed $(FLOW_RESULTS)/3_place.odb
 
 check-floorplan: place
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py \

@@ -29,6 +29,7 @@ step mutants make mutants
 step place make place
 step early make early
 step floorplan make check-floorplan
+step scan make check-scan
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${names[*]}"

@@ -19,16 +19,18 @@ read_sdc $::env(PROJECT_ROOT)/flow/sdc/$mode.sdc
 
 # OpenSTA passes no edge through an ICG whose enable is held at 1, which would
 # leave every flop behind a group gate untimed in func and mbist. This report
-# holds the root mux inputs instead of scan_mode, so the gates' enables stay free,
-# and drops the paths from the static test pins and the sequencer, which
-# scan_mode holds constant in these modes.
+# holds the root mux inputs instead of scan_mode, so the gates' enables stay
+# free, and drops the paths that scan_mode holds constant in these modes: from
+# the pin itself, the sequencer and the scan inputs, and to the scan outputs.
 if {$mode in {func mbist}} {
-  unset_case_analysis [get_ports {scan_mode scan_en}]
+  unset_case_analysis [get_ports scan_mode]
   set_case_analysis 0 [get_pins u_scan_ctrl.u_*_mux.u_mux/A2]
   set_case_analysis 1 [get_pins u_scan_ctrl.u_*_mux.u_mux/B2]
-  set_false_path -from [get_ports {scan_mode scan_en}]
+  set_false_path -from [get_ports {scan_mode scan_in[*]}]
   set_false_path -from [get_clocks test_clk]
+  set_false_path -to [get_ports {scan_out[*]}]
 }
+
 if {[info exists ::env(RFC_SPEF)]} {
   read_spef $::env(RFC_SPEF)
 } else {

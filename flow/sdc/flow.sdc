@@ -74,3 +74,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1876 -ignore_clock_latency -from [get_ports lite_rst_n]
 # lite_rst_n is asynchronous at the pin, so it has no hold relation to lite_clk.
 set_false_path -hold -from [get_ports lite_rst_n]
+
+# LATCHES
+# The scan lockups are the only latches. With all clocks in one session a lockup
+# may borrow up to its capture edge, which shows as a false setup miss of about
+# 50 ps, so no latch borrows here.
+set_max_time_borrow 0 [all_clocks]
