@@ -56,3 +56,14 @@ something gives the diagnosis and the fix.
      - 58,390
      - 8,336
      - none (same design as trial-rob16, with the group gates kept in synthesis)
+   * - trial-scan
+     - ef3e7ef
+     - placed, chains stitched
+     - +3.1
+     - 0
+     - +24.8
+     - not routed
+     - not routed
+     - 59,056
+     - 8,418
+     - :doc:`trial-scan`

@@ -30,6 +30,7 @@ step place make place
 step early make early
 step floorplan make check-floorplan
 step scan make check-scan
+step bumps make check-bumps
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${names[*]}"
