@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/rfc_top.toml
 THREADS      ?= 8
 
-.PHONY: all test ci bench mutants coverage vectors model early check-floorplan signoff clean
+.PHONY: all test ci bench mutants coverage vectors model early check-floorplan signoff own-checks clean
 
 all: place
 
@@ -28,6 +28,21 @@ model:
 
 # PHYSICAL FLOW
 include flow/flow.mk
+
+# SIGN-OFF
+# Every stage is built again, synthesis to the ECO, before the sign-off
+# command and the project's own checks run. Both run, and either one failing
+# fails the target.
+signoff:
+	$(MAKE) flow-clean FLOW_VARIANT=$(FLOW_VARIANT)
+	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) eco
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
+		--out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
+
+# PROJECT CHECKS
+# The project's own scripts for what the sign-off command does not measure.
+own-checks:
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -1,0 +1,131 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+# ROUTED DATABASE
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RFC_ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# PARASITICS
+# The final report's extraction, read for each corner by name. Read once for
+# all corners, it left the fast corner's hold several ps off. Extraction in
+# this session would drop the router's patches from the database.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RFC_ECO_SPEF)
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(RFC_SDC)
+set_propagated_clock [all_clocks]
+
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# A clean database passes through unchanged.
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts "ECO: no violation, database unchanged"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# CONNECTIONS BEFORE REPAIR
+proc rfc_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [rfc_net_pins $net]
+  }
+}
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_timing_helper
+
+# PLACEMENT
+# Cells that keep their master stay locked, so that legalization moves only
+# new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES TO REDO
+# Every net whose pins changed, or whose cells were resized or moved, loses
+# its wires and is routed again.
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [rfc_net_pins $net]} {
+    dict set changed_nets $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $changed_nets] nets to route again"
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
