@@ -36,13 +36,28 @@ include flow/flow.mk
 signoff:
 	$(MAKE) flow-clean FLOW_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) eco
+	$(MAKE) eco macro-libs
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
 		--out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # PROJECT CHECKS
-# The project's own scripts for what the sign-off command does not measure.
+# The project's own scripts for what the sign-off command does not measure,
+# on the final database and a netlist written from it. Every check runs, and
+# the target fails if any of them failed.
+FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
+CHECKS = build/checks
 own-checks:
+	mkdir -p $(CHECKS)
+	echo 'read_db $(FINAL_ODB)' > $(CHECKS)/write_netlist.tcl
+	echo 'write_verilog $(abspath $(CHECKS))/final.v' >> $(CHECKS)/write_netlist.tcl
+	openroad -exit $(CHECKS)/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
+	failed=0; \
+	python3 scripts/reset_xsim.py --work $(CHECKS)/reset $(CHECKS)/final.v || failed=1; \
+	python3 scripts/scan_shift_sim.py --work $(CHECKS)/shift $(FLOW_RESULTS)/scan_chains.json $(CHECKS)/final.v || failed=1; \
+	python3 scripts/check_scan.py --chains $(FLOW_RESULTS)/scan_chains.json --placed $(FINAL_ODB) || failed=1; \
+	python3 scripts/cell_mix.py $(FINAL_ODB) || failed=1; \
+	echo 'FAIL shift IR: no own analysis of the shift workload exists yet'; failed=1; \
+	exit $$failed
 
 # CONTINUOUS INTEGRATION
 ci:
