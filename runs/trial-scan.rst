@@ -56,6 +56,37 @@ the change gained 2.4 ps only::
      0.0  883.8 v u_miss_queue.sent_count[4]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
            3.1   slack (MET)
 
+Shift and capture
+=================
+
+``signoff run --early`` on this database first failed ``constrained`` in
+``shift`` and ``capture``: the 16 ``scan_out`` pins were unconstrained
+endpoints. The chain flops had no clock at all in those modes. With
+``scan_mode`` held at 1 by case analysis, every functional gate's enable is
+held at 0, and OpenSTA passes no clock through such a gate::
+
+   u_scan_ctrl.g_group[0].u_clk_gate.u_icg/CLK clocks=test_clk
+   u_scan_ctrl.g_group[0].u_clk_gate.u_icg/GCLK clocks=
+
+So the earlier shift and capture figures of this record and of trial-rob16
+(+7,671 ps and +47.3 ps) covered port paths only. The ``shift`` and
+``capture`` SDCs now leave ``scan_mode`` free, which adds only paths from the
+pin itself. The early run then passed every check, with 83,030 timed
+endpoints against 41,495 before, and placed timing reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup
+     - Hold
+   * - ``shift``
+     - +4,849.9 ps
+     - +24.8 ps
+   * - ``capture``
+     - +4,849.9 ps
+     - +24.8 ps
+
 What failed or went unchecked
 =============================
 

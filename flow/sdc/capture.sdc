@@ -13,7 +13,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
 # MODE
-set_case_analysis 1 [get_ports scan_mode]   ;# test_clk through the root muxes, functional enables off
+# scan_mode stays free although the tester holds it at 1. Held by case
+# analysis, it holds every functional gate's enable at 0, and OpenSTA then
+# passes no clock through the gate, so every chain flop would go untimed.
+# Free, it adds only paths from the pin itself, which are timed too.
 set_case_analysis 0 [get_ports scan_en]     ;# one capture pulse through every gate
 set_case_analysis 0 [get_ports mbist_mode]  ;# memory BIST stays idle
 
