@@ -67,3 +67,14 @@ something gives the diagnosis and the fix.
      - 59,056
      - 8,418
      - :doc:`trial-scan`
+   * - trial-route
+     - ef3e7ef
+     - routed, GDS
+     - -4.8 (SS, extracted)
+     - -4.8
+     - -1.45 (FF, extracted)
+     - 0
+     - 0
+     - not read
+     - not read
+     - :doc:`trial-route`
