@@ -24,6 +24,7 @@ step() {
 # FUNCTION
 step bench make bench
 step mutants make mutants
+step coverage make coverage
 
 # FLOW THROUGH PLACEMENT
 step place make place

@@ -31,29 +31,47 @@ estimate_parasitics -placement
 # ROOT BALANCE
 # clk and lite_clk are timed together, and test_clk reaches both trees in
 # the test modes. Buffers after the root mux of the earlier tree bring its
-# mean arrival to the other's at the slow corner. They delay every register
-# of that tree alike, so one register's clock pin measures their effect.
+# mean arrival to the other's at the slow corner. The first buffer measures
+# the delay of one, and the rest go in together.
 set clk_mean [mean_clock_arrival clk slow]
 set lite_mean [mean_clock_arrival lite_clk slow]
 puts [format "CTS: mean arrival clk %.1f ps, lite_clk %.1f ps" $clk_mean $lite_mean]
-set early [expr {$clk_mean < $lite_mean ? "clk" : "lite_clk"}]
-set gap [expr {abs($clk_mean - $lite_mean)}]
-set probe [lindex [all_registers -clock $early -clock_pins] 0]
-set start [get_property $probe arrival_max_rise]
-set root_cell [lindex $::env(CTS_BUF_LIST) 0]
-set shift 0
-set step 0
-set added 0
-while {$gap - $shift > max($step / 2, $::env(RFC_ROOT_SKEW)) && $added < 20} {
-  set root [rfc_clock_root $early]
-  insert_buffer -buffer_cell $root_cell -net [$root getName] -buffer_name rfc_${early}_root
-  incr added
-  estimate_parasitics -placement
-  set new_shift [expr {[get_property $probe arrival_max_rise] - $start}]
-  set step [expr {$new_shift - $shift}]
-  set shift $new_shift
+if {$clk_mean < $lite_mean} {
+  set early clk
+  set early_mean $clk_mean
+  set late_mean $lite_mean
+} else {
+  set early lite_clk
+  set early_mean $lite_mean
+  set late_mean $clk_mean
 }
-puts [format "CTS: %d root buffers on %s add %.1f ps" $added $early $shift]
+set root_cell [lindex $::env(CTS_BUF_LIST) 0]
+set added 0
+set step 0
+while {$added < 20} {
+  set gap [expr {$late_mean - $early_mean}]
+  if {$step > 0} {
+    set count [expr {int(round($gap / $step))}]
+  } else {
+    set count [expr {$gap > $::env(RFC_ROOT_SKEW) ? 1 : 0}]
+  }
+  if {$count <= 0} {
+    break
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set root [rfc_clock_root $early]
+    insert_buffer -buffer_cell $root_cell -net [$root getName] -buffer_name rfc_${early}_root
+  }
+  incr added $count
+  estimate_parasitics -placement
+  set new_mean [mean_clock_arrival $early slow]
+  set step [expr {($new_mean - $early_mean) / $count}]
+  set early_mean $new_mean
+  if {$step <= 0} {
+    break
+  }
+}
+puts [format "CTS: %d root buffers on %s, mean arrivals %.1f ps apart" $added $early [expr {$late_mean - $early_mean}]]
 if {$added} {
   source $::env(RFC_SDC)
 }

@@ -107,17 +107,110 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Neighbours of a new, resized or moved cell may lose the access points that
+# their pins' old wires used: detailed routing then stops with DRT-1231 on a
+# net that the repair did not touch. Their signal nets are routed again too.
+set site_bins [dict create]
+set bin_width 2000
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $bin_width}]} {$b <= [$box xMax] / $bin_width} {incr b} {
+    dict lappend site_bins [list [$box yMin] $b] $inst
   }
 }
+set margin 300
+set neighbour_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name]
+      && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  for {set b [expr {$x0 / $bin_width}]} {$b <= $x1 / $bin_width} {incr b} {
+    set key [list [$box yMin] $b]
+    if {![dict exists $site_bins $key]} {
+      continue
+    }
+    foreach other [dict get $site_bins $key] {
+      set obox [$other getBBox]
+      if {[$obox xMax] < $x0 || [$obox xMin] > $x1} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"
+            && ![dict exists $changed_nets [$net getName]]} {
+          dict set changed_nets [$net getName] $net
+          incr neighbour_nets
+        }
+      }
+    }
+  }
+}
+puts "ECO: $neighbour_nets nets of neighbouring cells added"
+
+proc rfc_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+rfc_destroy_wires [dict values $changed_nets]
 puts "ECO: [dict size $changed_nets] nets to route again"
 
 # ROUTING
+# A pin that still has no access point stops detailed routing (DRT-1231).
+# The nets named in the message lose their wires and routing runs again, at
+# most three times; any other error stops the stage.
+proc rfc_named_nets {block message} {
+  set nets {}
+  foreach word [regexp -all -inline {[^\s()]+} $message] {
+    set word [string trimright $word ".,:"]
+    set slash [string last "/" $word]
+    if {$slash > 0} {
+      set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+        continue
+      }
+    }
+    set net [$block findNet $word]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1
+set attempt 1
+while {[catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1
+} message]} {
+  puts "ECO: detailed routing attempt $attempt stopped: $message"
+  set named [rfc_named_nets $block $message]
+  if {![string match "*DRT-1231*" $message] && ![string match "*access point*" $message]} {
+    error "ECO: detailed routing failed: $message"
+  }
+  if {[llength $named] == 0 || $attempt >= 3} {
+    error "ECO: detailed routing failed after $attempt attempts: $message"
+  }
+  puts "ECO: routing again after destroying the wires of [llength $named] named nets"
+  rfc_destroy_wires $named
+  incr attempt
+}
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }
