@@ -108,13 +108,16 @@ First review
        is high while the fabric is in reset and ``req_ready`` accepts requests
        that are then lost.
      - medium
-     - Handshake outputs and inputs are also gated by the raw reset pins, and
-       each reset is held for at least 8 cycles of its own clock.
+     - Handshake outputs are also gated by the raw reset pins, and each reset
+       is held for at least 8 cycles of its own clock. The inputs are left
+       ungated, so that the raw pins reach registers only through their
+       synchronizers.
      - * ``test=resets,seed=3``, each reset alone and both together at their
          minimum length, with every handshake output checked at both ``clk``
          edges and ``m_axi_arvalid`` and ``m_axi_rready`` checked by the memory
          model
-       * four-state reset simulation (coming with the first full pass)
+       * four-state reset simulation (``scripts/reset_xsim.py``) on the final
+         netlist
    * - R9
      - Stagger sequencer flops on a chain load scan data, so a group pulses
        twice or never.

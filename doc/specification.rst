@@ -123,10 +123,19 @@ no asynchronous reset, so each reset is synchronized in its own domain
 follows the pin by two to three edges in both directions. Datapath registers
 carry no reset.
 
-Because of that delay every handshake output and every handshake input is
-also ANDed with its raw reset pin. No port accepts or offers a transfer from
-the cycle in which its reset falls until the synchronized reset has released
-the logic behind it.
+Because of that delay every handshake output (ready or valid) is also ANDed
+with its raw reset pin. No port accepts or offers a transfer from the cycle in
+which its reset falls until the synchronized reset has released the logic
+behind it.
+
+The handshake inputs are not gated. The raw pins therefore reach no register
+except through their synchronizers, which the reset crossing check requires.
+In the two to three cycles before the synchronized reset arrives, the logic can
+still take a transfer that the port does not show, because its own ready or
+valid register is still set. Such a transfer only touches registers that the
+synchronized reset then clears, because an AXI4 or AXI4-Lite master holds its
+valid low while the interface reset is low, so no write reaches the
+per-reference registers in that window.
 
 Minimum length
 --------------

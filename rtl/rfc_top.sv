@@ -132,22 +132,22 @@ module rfc_top
     .scan_mode      (scan_mode),
     .test_enable    (test_enable[0]),
     .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_awvalid (s_axil_awvalid & lite_rst_n),
+    .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready_q),
     .s_axil_wdata   (s_axil_wdata),
     .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_wvalid  (s_axil_wvalid & lite_rst_n),
+    .s_axil_wvalid  (s_axil_wvalid),
     .s_axil_wready  (s_axil_wready_q),
     .s_axil_bresp   (s_axil_bresp),
     .s_axil_bvalid  (s_axil_bvalid_q),
-    .s_axil_bready  (s_axil_bready & lite_rst_n),
+    .s_axil_bready  (s_axil_bready),
     .s_axil_araddr  (s_axil_araddr),
-    .s_axil_arvalid (s_axil_arvalid & lite_rst_n),
+    .s_axil_arvalid (s_axil_arvalid),
     .s_axil_arready (s_axil_arready_q),
     .s_axil_rdata   (s_axil_rdata),
     .s_axil_rresp   (s_axil_rresp),
     .s_axil_rvalid  (s_axil_rvalid_q),
-    .s_axil_rready  (s_axil_rready & lite_rst_n),
+    .s_axil_rready  (s_axil_rready),
     .picture        (picture),
     .accept_stall   (accept_stall),
     .req_fire       (req_fire),
@@ -200,7 +200,7 @@ module rfc_top
   rfc_clamp u_clamp (
     .clk           (clk_group[0]),
     .reset         (reset),
-    .req_valid     (req_valid & rst_n),
+    .req_valid     (req_valid),
     .req_ready     (req_ready_q),
     .req_ref       (req_ref),
     .req_x         (req_x),
@@ -215,7 +215,7 @@ module rfc_top
   );
 
   assign req_ready = req_ready_q & rst_n;
-  assign req_fire  = req_valid & req_ready;
+  assign req_fire  = req_valid & req_ready_q;
 
   // TAG LOOKUP AND LINE STATE
   logic                                rob_push;
@@ -309,7 +309,7 @@ module rfc_top
     .m_axi_arsize  (m_axi_arsize),
     .m_axi_arburst (m_axi_arburst),
     .m_axi_arvalid (m_axi_arvalid_q),
-    .m_axi_arready (m_axi_arready & rst_n),
+    .m_axi_arready (m_axi_arready),
     .return_valid  (return_valid),
     .return_slot   (return_slot),
     .return_pop    (return_pop)
@@ -329,7 +329,7 @@ module rfc_top
     .m_axi_rdata   (m_axi_rdata),
     .m_axi_rresp   (m_axi_rresp),
     .m_axi_rlast   (m_axi_rlast),
-    .m_axi_rvalid  (m_axi_rvalid & rst_n),
+    .m_axi_rvalid  (m_axi_rvalid),
     .m_axi_rready  (m_axi_rready_q),
     .return_valid  (return_valid),
     .return_slot   (return_slot),
@@ -377,12 +377,12 @@ module rfc_top
     .read_data_valid  (read_data_valid),
     .read_data_window (read_data_window),
     .win_valid        (win_valid_q),
-    .win_ready        (win_ready & rst_n),
+    .win_ready        (win_ready),
     .win_data         (win_data),
     .win_credit       (win_credit)
   );
 
   assign win_valid = win_valid_q & rst_n;
-  assign win_fire  = win_valid & win_ready;
+  assign win_fire  = win_valid_q & win_ready;
 
 endmodule
