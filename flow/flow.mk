@@ -1,7 +1,7 @@
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_VARIANT ?= base
-FLOW_CORES ?= 4
+FLOW_CORES ?= 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/rfc_top/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/rfc_top/$(FLOW_VARIANT)
 
@@ -18,7 +18,7 @@ ORFS = $(call orfs_in,$(FLOW_VARIANT))
 ECO_VARIANT = $(FLOW_VARIANT)_eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/rfc_top/$(ECO_VARIANT)
 
-.PHONY: bumps check-bumps macro-libs check-scan synth floorplan place place-timing picture early check-floorplan cts grt route final eco flow-clean
+.PHONY: bumps check-bumps scan-description check-scan-description macro-libs check-scan synth floorplan place place-timing picture early check-floorplan cts grt route final eco flow-clean
 
 synth:
 	$(ORFS) synth
@@ -71,6 +71,18 @@ bumps: place
 
 check-bumps: place
 	diff <(tail -n +2 $(BUMPS_COMMITTED)) $(FLOW_RESULTS)/bumps.toml
+
+# Chain and stagger description, written by scan_stitch.tcl and committed for hand-off
+SCAN_COMMITTED = $(FLOW_ROOT)/handoff/rfc_top.scan.json
+scan-description: place
+	mkdir -p $(dir $(SCAN_COMMITTED))
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		print(json.dumps({"generated_by": "flow/scripts/scan_stitch.tcl (make scan-description)", **d}, indent=1))' \
+		$(FLOW_RESULTS)/scan_chains.json > $(SCAN_COMMITTED)
+
+check-scan-description: place
+	diff <(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("generated_by"); print(json.dumps(d, indent=1))' $(SCAN_COMMITTED)) \
+		<(python3 -c 'import json, sys; print(json.dumps(json.load(open(sys.argv[1])), indent=1))' $(FLOW_RESULTS)/scan_chains.json) > /dev/null
 
 # Macro Liberty copies without power tables, for power analysis
 macro-libs:

@@ -32,6 +32,7 @@ step early make early
 step floorplan make check-floorplan
 step scan make check-scan
 step bumps make check-bumps
+step scan-description make check-scan-description
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${names[*]}"
