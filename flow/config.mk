@@ -74,8 +74,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ROUTING
+# Run trial-route took 1:50 in detailed routing, with 21,109 violations after
+# the first pass. Global routing keeps more of M2 and M3 free for pin access.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 
 # CLOCK TREE
 # One tree over both roots: the tree builder balances the latency below the
