@@ -56,7 +56,7 @@ own-checks:
 	python3 scripts/scan_shift_sim.py --work $(CHECKS)/shift $(FLOW_RESULTS)/scan_chains.json $(CHECKS)/final.v || failed=1; \
 	python3 scripts/check_scan.py --chains $(FLOW_RESULTS)/scan_chains.json --placed $(FINAL_ODB) || failed=1; \
 	python3 scripts/cell_mix.py $(FINAL_ODB) || failed=1; \
-	echo 'FAIL shift IR: no own analysis of the shift workload exists yet'; failed=1; \
+	python3 scripts/shift_ir.py --work $(CHECKS)/shift_ir --spef $(FINAL_ODB:.odb=.spef) $(FINAL_ODB) || failed=1; \
 	exit $$failed
 
 # CONTINUOUS INTEGRATION
