@@ -28,6 +28,7 @@ model:
 
 # PHYSICAL FLOW
 include flow/flow.mk
+include flow/views.mk
 
 # SIGN-OFF
 # Every stage is built again, synthesis to the ECO, before the sign-off
@@ -36,7 +37,7 @@ include flow/flow.mk
 signoff:
 	$(MAKE) flow-clean FLOW_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) eco macro-libs
+	$(MAKE) eco macro-libs views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
 		--out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
