@@ -98,3 +98,14 @@ reason = "registers are word aligned and address bits 1:0 are ignored"
 what = "latch"
 names = ["scan_chain_*_lockup_*"]
 reason = "lockup latches where a chain crosses from the clk tree to the lite_clk tree"
+
+# HAND-OFF VIEWS
+# make views writes them from the final database and make views-commit copies
+# them here.
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/views/*.lef"
