@@ -160,16 +160,16 @@ def read_power(work):
 
 
 def check_annotation(work):
-    """A SPEF of another database, or a partial one, leaves most drivers without parasitics."""
+    """A SPEF of another database, or a partial one, leaves loaded drivers without parasitics."""
     with open(need(os.path.join(work, "parasitics.txt"), "parasitic annotation report")) as handle:
         text = handle.read()
-    unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+    unannotated = re.search(r"^Found (\d+) unannotated loaded drivers", text, re.M)
     nets = re.search(r"^Nets (\d+)", text, re.M)
     if not unannotated or not nets:
         raise Failure("unreadable parasitic annotation report")
     count, total = int(unannotated.group(1)), int(nets.group(1))
-    if count > 0.01 * total:
-        raise Failure(f"the SPEF leaves {count} of {total} nets' drivers without parasitics")
+    if count:
+        raise Failure(f"the SPEF leaves {count} of {total} nets' loaded drivers without parasitics")
     return count
 
 

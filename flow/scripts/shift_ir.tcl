@@ -66,8 +66,37 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source $::env(FLOW_SCRIPTS)/final_rc.tcl
 if {[info exists ::env(RFC_SPEF)]} {
   read_spef $::env(RFC_SPEF)
-  report_parasitic_annotation > $work/parasitics.txt
-  set annotation [open $work/parasitics.txt a]
+  report_parasitic_annotation -report_unannotated > $work/unannotated.txt
+
+  # Drivers with nothing to drive (the tree's dummy loads, unread inputs)
+  # have no wires and so no parasitics; only the loaded ones count.
+  set loaded 0
+  set channel [open $work/unannotated.txt]
+  foreach line [split [read $channel] "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name] || [llength $name] != 1} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 0} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]] != 0} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "shift IR: unannotated driver $name is neither a pin nor a port"
+    }
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] > 0} {
+      incr loaded
+    }
+  }
+  close $channel
+  set annotation [open $work/parasitics.txt w]
+  puts $annotation "Found $loaded unannotated loaded drivers."
   puts $annotation "Nets [llength [get_nets *]]"
   close $annotation
 } else {

@@ -65,15 +65,26 @@ set_input_delay {*}$test_outside -min 0 $scan_inputs
 set_output_delay {*}$test_outside -max 940 $scan_outputs
 set_output_delay {*}$test_outside -min 0 $scan_outputs
 
+# TEST MODES: FUNCTIONAL PORTS AGAINST test_clk
+# In shift and capture the tester drives and samples every functional pin,
+# the resets included, against test_clk. The budgets are added to the
+# functional ones, so that hold is repaired in both.
+set test_inputs [concat $west_inputs $north_inputs $lite_inputs [get_ports {rst_n lite_rst_n}]]
+set test_outputs [concat $west_outputs $north_outputs $lite_outputs]
+set_input_delay {*}$test_outside -max 940 -add_delay $test_inputs
+set_input_delay {*}$test_outside -min 0 -add_delay $test_inputs
+set_output_delay {*}$test_outside -max 940 -add_delay $test_outputs
+set_output_delay {*}$test_outside -min 0 -add_delay $test_outputs
+
 # RESETS
 # rst_n is asynchronous at the pin. Its synchronizer and the handshake gates must see it within one clk period.
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous at the pin, so it has no hold relation to clk.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks {clk lite_clk}]
 # lite_rst_n is asynchronous at the pin. Its synchronizer and the handshake gates must see it within one lite_clk period.
 set_max_delay 1876 -ignore_clock_latency -from [get_ports lite_rst_n]
 # lite_rst_n is asynchronous at the pin, so it has no hold relation to lite_clk.
-set_false_path -hold -from [get_ports lite_rst_n]
+set_false_path -hold -from [get_ports lite_rst_n] -to [get_clocks {clk lite_clk}]
 
 # LATCHES
 # The scan lockups are the only latches. With all clocks in one session a lockup
