@@ -27,8 +27,16 @@ report_worst_slack -min
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 
+# PORT REGISTER SKEW
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
+set skew_moves {}
+foreach clock {clk lite_clk} {
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period] * 1e-12}]
+  lappend skew_moves {*}[rfc_port_skew_moves $clock slow $limit]
+}
+
 # A clean database passes through unchanged.
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $skew_moves]} {
   puts "ECO: no violation, database unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -59,6 +67,8 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+rfc_apply_moves $skew_moves
+puts "ECO: [llength $skew_moves] port registers moved to another leaf"
 remove_fillers
 global_route -start_incremental
 repair_timing_helper

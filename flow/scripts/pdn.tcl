@@ -33,8 +33,11 @@ foreach side {-1 1} {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $slice -offset $offset
 }
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 and M9 spread the bump current across the core. At a 10.8 um pitch the
+# functional drop reached 2.58% (run first-pass), mostly in these two
+# layers, so each net repeats every 5.4 um.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
 
 # VIAS
 # Pdngen's default via arrays break the spacing rules above M6: V6 cuts stand
