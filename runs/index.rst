@@ -78,3 +78,14 @@ something gives the diagnosis and the fix.
      - not read
      - not read
      - :doc:`trial-route`
+   * - first-pass
+     - 96a5de0
+     - routed, GDS, full sign-off
+     - +12.1 (SS, sign-off)
+     - 0
+     - -33.8 (shift, SS); +0.13 (func, FF)
+     - 0
+     - 0
+     - 66,932
+     - 9,213
+     - :doc:`first-pass`
