@@ -66,15 +66,21 @@ set_output_delay {*}$test_outside -max 940 $scan_outputs
 set_output_delay {*}$test_outside -min 0 $scan_outputs
 
 # TEST MODES: FUNCTIONAL PORTS AGAINST test_clk
-# In shift and capture the tester drives and samples every functional pin,
-# the resets included, against test_clk. The budgets are added to the
-# functional ones, so that hold is repaired in both.
-set test_inputs [concat $west_inputs $north_inputs $lite_inputs [get_ports {rst_n lite_rst_n}]]
+# In shift and capture the tester drives and samples every functional pin
+# against test_clk. The budgets are added to the functional ones, so that
+# hold is repaired in both.
+set test_inputs [concat $west_inputs $north_inputs $lite_inputs]
 set test_outputs [concat $west_outputs $north_outputs $lite_outputs]
 set_input_delay {*}$test_outside -max 940 -add_delay $test_inputs
 set_input_delay {*}$test_outside -min 0 -add_delay $test_inputs
 set_output_delay {*}$test_outside -max 940 -add_delay $test_outputs
 set_output_delay {*}$test_outside -min 0 -add_delay $test_outputs
+# The tester drives the reset pins too. They get only the hold budget: with a
+# maximum one, the maximum delays below would also bind the test paths and
+# ask 938 ps of a 940 ps budget. The flow then no longer times the reset pins'
+# functional maximum delays, which sign-off's func.sdc does (198 ps spare on
+# the first full pass).
+set_input_delay {*}$test_outside -min 0 [get_ports {rst_n lite_rst_n}]
 
 # RESETS
 # rst_n is asynchronous at the pin. Its synchronizer and the handshake gates must see it within one clk period.
