@@ -7,6 +7,7 @@ module rfc_tb;
   localparam int IDLE_TIMEOUT   = 4000;                // clk cycles without a window while requests are due
   localparam int ROB_DEPTH      = 16;                  // reorder buffer entries
   localparam int MBIST_OVERHEAD = 32;                  // clk cycles of reset, mode and result registers
+  localparam int OUTPUT_BITS    = 372;                 // all output ports together
 
   // CLOCKS
   real    period_ns;
@@ -1449,26 +1450,75 @@ module rfc_tb;
     wait_idle();
   endtask
 
+  // Every output port bit, in one vector for the stagger check
+  function automatic logic [OUTPUT_BITS-1:0] port_outputs();
+    return {req_ready, win_valid, win_data, m_axi_araddr, m_axi_arlen, m_axi_arsize, m_axi_arburst, m_axi_arvalid,
+            m_axi_rready, s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata,
+            s_axil_rresp, s_axil_rvalid, scan_out, mbist_done, mbist_fail};
+  endfunction
+
   task automatic test_scan();
+    logic [OUTPUT_BITS-1:0] outputs_before;
+    logic [OUTPUT_BITS-1:0] outputs_after;
+    int                     changed_edge[OUTPUT_BITS];
+
     configure_random_references(4, 1'b0);
     random_traffic(100, 1'b0, 4);
     wait_idle();
 
-    // Shift, then one capture pulse
+    // Enter test mode through both resets
     check_enable = 1'b0;
     memory_enable = 1'b0;
-    scan_mode = 1'b1;
-    scan_en = 1'b1;
+    set_resets(1'b1, 1'b1, 1'b0);
+    repeat (16) @(posedge clk);
+
+    // The sequencer only leaves an unknown state on test_clk edges with scan_en low
     test_clock_on = 1'b1;
-    for (int edge_index = 0; edge_index < 40; edge_index++) begin
+    repeat (2) @(negedge test_clk);
+    test_clock_on = 1'b0;
+    scan_mode = 1'b1;
+
+    // The AXI4-Lite slave leaves reset in shift and sees reads back to back, so
+    // that port registers change during the shift on the RTL too.
+    @(posedge clk);
+    lite_rst_n = 1'b1;
+    s_axil_araddr = ID_ADDRESS;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    scan_en = 1'b1;
+
+    // Shift: each port register sits in one group, so it may only change on
+    // every fourth edge. Outputs are sampled a quarter period ahead of each edge.
+    foreach (changed_edge[index]) begin
+      changed_edge[index] = 0;
+    end
+    #2.5;
+    outputs_before = port_outputs();
+    test_clock_on = 1'b1;
+    for (int shift_edge = 1; shift_edge <= 40; shift_edge++) begin
       @(negedge test_clk);
       scan_in = 16'($urandom);
+      #2.5;
+      outputs_after = port_outputs();
+      for (int index = 0; index < OUTPUT_BITS; index++) begin
+        if (outputs_after[index] !== outputs_before[index]) begin
+          if (changed_edge[index] > 0 && (shift_edge - changed_edge[index]) % 4 != 0) begin
+            fail($sformatf("output bit %0d of port_outputs changed after shift edges %0d and %0d", index,
+                           changed_edge[index], shift_edge));
+          end
+          changed_edge[index] = shift_edge;
+        end
+      end
+      outputs_before = outputs_after;
     end
+
+    // One capture pulse
     @(negedge test_clk);
     scan_en = 1'b0;
     @(posedge test_clk);
     @(negedge test_clk);
     test_clock_on = 1'b0;
+    s_axil_rready = lite_ready_hold;
 
     // Leave test mode through both resets
     set_resets(1'b1, 1'b1, 1'b0);
