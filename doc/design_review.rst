@@ -124,8 +124,10 @@ First review
      - medium
      - A four-flop one-hot ring on the ungated ``test_clk``, held in its start
        state while ``scan_en`` is 0, is kept off the chains.
-     - * chain shift simulation (coming with the first full pass)
-       * ``test=scan``, shift and capture on the RTL, then both resets and
+     - * chain shift simulation (``scripts/scan_shift_sim.py``) on the final
+         netlist, every group pulsing once in four edges
+       * ``test=scan``, shift and capture on the RTL, with a check that each
+         output changes only on every fourth shift edge, then both resets and
          traffic
    * - R10
      - Sign-off adds the macro estimates to Liberty power that already holds
