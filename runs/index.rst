@@ -89,3 +89,14 @@ something gives the diagnosis and the fix.
      - 66,932
      - 9,213
      - :doc:`first-pass`
+   * - second-pass
+     - 96a5de0
+     - routed, GDS, full sign-off before the ECO
+     - +0.8 (SS, sign-off)
+     - 0
+     - -1.4 (shift, FF); +0.7 (func, FF)
+     - 0
+     - 0
+     - 67,105
+     - 9,224
+     - :doc:`second-pass`

@@ -118,9 +118,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Neighbours of a new, resized or moved cell may lose the access points that
-# their pins' old wires used: detailed routing then stops with DRT-1231 on a
-# net that the repair did not touch. Their signal nets are routed again too.
+# Neighbours of a new, resized or moved cell, in its row and the rows above
+# and below, may lose the access points that their pins' old wires used:
+# detailed routing then stops with DRT-1231 on a net that the repair did not
+# touch. Their signal nets are routed again too.
 set site_bins [dict create]
 set bin_width 2000
 foreach inst [$block getInsts] {
@@ -132,7 +133,8 @@ foreach inst [$block getInsts] {
     dict lappend site_bins [list [$box yMin] $b] $inst
   }
 }
-set margin 300
+set margin 1000
+set row_height 270
 set neighbour_nets 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -143,8 +145,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - $margin}]
   set x1 [expr {[$box xMax] + $margin}]
+  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
   for {set b [expr {$x0 / $bin_width}]} {$b <= $x1 / $bin_width} {incr b} {
-    set key [list [$box yMin] $b]
+    set key [list $row_y $b]
     if {![dict exists $site_bins $key]} {
       continue
     }
@@ -162,6 +165,7 @@ foreach inst [$block getInsts] {
         }
       }
     }
+  }
   }
 }
 puts "ECO: $neighbour_nets nets of neighbouring cells added"
@@ -210,7 +214,20 @@ while {[catch {
   detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1
 } message]} {
   puts "ECO: detailed routing attempt $attempt stopped: $message"
-  set named [rfc_named_nets $block $message]
+
+  # The error itself names no pin: the router's log line does.
+  after 2000
+  set log_text ""
+  if {[info exists ::env(LOG_DIR)] && [info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+    if {[file exists $log_file]} {
+      set channel [open $log_file]
+      set log_text [read $channel]
+      close $channel
+    }
+  }
+  set pin_lines [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $log_text]
+  set named [rfc_named_nets $block [join [concat [list $message] $pin_lines] " "]]
   if {![string match "*DRT-1231*" $message] && ![string match "*access point*" $message]} {
     error "ECO: detailed routing failed: $message"
   }
