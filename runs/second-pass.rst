@@ -46,8 +46,11 @@ Stages
        error message does not name, so the retry found no net to reroute
 
 The ECO stage now reads the pin from the router's log line and also reroutes
-the nets of cells in the rows above and below a changed cell. The second
-attempt is recorded below if it finished.
+the nets of cells in the rows above and below a changed cell (4,158 nets
+instead of 1,176). The second attempt was killed with signal 9 ten minutes
+into detailed routing, at 24.6 GB, while the sign-off run and the own checks
+ran beside it on the 47 GB machine; we take it as out of memory. Neither the
+retry nor the wider neighbourhood has therefore been seen to route.
 
 Sign-off before the ECO
 =======================
@@ -122,5 +125,7 @@ What failed or went unchecked
 =============================
 
 * The root balancing overshot by one buffer (14.5 ps).
+* The ECO stage has no finished run on this database, so there are no
+  second-pass views and no sign-off after the ECO.
 * ``make signoff`` was not run as one command; the stages ran one after the
   other with the same make targets.
