@@ -3,11 +3,18 @@ source $::env(FLOW_SCRIPTS)/clock.tcl
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf net of its old clock net whose buffer lies nearest
-# its clock pin, so that it is clocked with the registers around it.
+# An SRAM clock pin loads its net with 25 fF, some fifty register clock pins.
+# Hung directly on a leaf or trunk net (run second-pass), it made a branch of
+# group 0's tree 60 to 80 ps later than the mean, and 36 port registers below
+# it broke the port skew limit. Each SRAM now gets a buffer of its own, fed
+# from the net above the leaf nearest its clock pin, so that it is clocked
+# about when that leaf's registers are, and the tree sees one buffer input.
+set sram_buffer [lindex $::env(CTS_BUF_LIST) 0]
+set sram_feeds {}
 dict for {inst_name pin} $::rfc_sram_clocks {
   lassign $pin pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set sram [$block findInst $inst_name]
+  set iterm [$sram findITerm $pin_name]
   set nearest NULL
   set nearest_distance 0
   foreach leaf [rfc_clock_leaves [$block findNet $net_name]] {
@@ -17,8 +24,35 @@ dict for {inst_name pin} $::rfc_sram_clocks {
       set nearest_distance $distance
     }
   }
-  $iterm connect $nearest
-  puts [format "CTS: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name [$nearest getName] $nearest_distance]
+  set feed $nearest
+  set leaf_driver [[$nearest getFirstOutput] getInst]
+  set leaf_input [$leaf_driver findITerm A]
+  if {[string match "BUF*" [[$leaf_driver getMaster] getName]] && $leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+    set feed [$leaf_input getNet]
+  }
+  $iterm connect $feed
+  lappend sram_feeds [list $inst_name $pin_name $feed]
+  puts [format "CTS: %s/%s fed from %s, above %s (%.1f um from its buffer)" $inst_name $pin_name \
+    [$feed getName] [$nearest getName] $nearest_distance]
+}
+
+# The connections above change the database under the estimated parasitics,
+# which insert_buffer refuses (EST-0104) until they are estimated again.
+estimate_parasitics -placement
+foreach entry $sram_feeds {
+  lassign $entry inst_name pin_name feed
+  set sram [$block findInst $inst_name]
+  set iterm [$sram findITerm $pin_name]
+
+  # The buffer goes 2 um out from the pin, on the macro's pin side.
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set box [$sram getBBox]
+  set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set x [expr {[rfc_um $pin_x] + $side * 2.0}]
+  set y [rfc_um $pin_y]
+  set label [string map {\\ "" [ _ ] _ . _} $inst_name]
+  insert_buffer -buffer_cell $sram_buffer -net [$feed getName] -load_pins [list "$inst_name/$pin_name"] \
+    -location [list $x $y] -buffer_name rfc_sram_clk_$label -net_name rfc_sram_clk_$label
 }
 
 # PORT BUDGETS
@@ -73,6 +107,24 @@ while {$added < 20} {
 }
 puts [format "CTS: %d root buffers on %s, mean arrivals %.1f ps apart" $added $early [expr {$late_mean - $early_mean}]]
 if {$added} {
+  source $::env(RFC_SDC)
+}
+
+# PORT REGISTER SKEW
+# Run second-pass missed the port skew limit by 17.6 ps: whole win_data and
+# beat_data groups hung on late leaves, with no earlier leaf in the ECO's
+# reach. Here, with room to spare for routing, registers past half the limit
+# move to a nearer-mean leaf or up the tree (port_skew.tcl).
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
+estimate_parasitics -placement
+set skew_moves {}
+foreach clock {clk lite_clk} {
+  set limit [expr {0.05 * [get_property [get_clocks $clock] period] * 1e-12}]
+  lappend skew_moves {*}[rfc_port_skew_moves $clock slow $limit 0.5]
+}
+rfc_apply_moves $skew_moves
+puts "CTS: [llength $skew_moves] port registers moved to another clock net"
+if {[llength $skew_moves]} {
   source $::env(RFC_SDC)
 }
 

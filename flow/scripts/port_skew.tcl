@@ -1,9 +1,11 @@
 # PORT REGISTER SKEW
 # Sign-off holds every register at a functional port within 5% of the period
-# of its clock's mean register arrival. A port register past 80% of that moves
-# to another leaf of its own branch (same gate or root, buffers between) whose
-# registers arrive nearest the mean, if that leaf's driver lies within 35 um.
-# A leaf takes at most three such registers, so that its own arrival holds.
+# of its clock's mean register arrival. A port register past a fraction of
+# that (0.8 in the ECO, 0.5 after the tree) moves to another net of its own
+# branch (same gate or root, buffers between) that arrives nearest the mean:
+# a leaf whose driver lies within 35 um, or, for a late register, one of the
+# two nets above its own leaf. A net takes at most three such registers, so
+# that its own arrival holds.
 
 proc rfc_tree_source {net} {
   while {1} {
@@ -30,6 +32,35 @@ proc rfc_tree_source {net} {
 
 # Flops reached from a functional input, or reaching a functional output,
 # through logic alone.
+# Nets above a leaf, through the tree's buffers, with the arrival at the
+# input of the buffer below each: a register moved onto that net near the
+# buffer arrives about that much earlier than on the leaf.
+proc rfc_tree_ancestors {net clock corner levels} {
+  set found {}
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match "BUF*" [[$inst getMaster] getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set pin [sta::find_pin "[$inst getName]/A"]
+    if {$pin eq "NULL"} {
+      break
+    }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock $corner]} {
+      break
+    }
+    set net [$input getNet]
+    lappend found [list [$net getName] [dict get $times $clock $corner]]
+  }
+  return $found
+}
+
 proc rfc_port_registers {} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -93,7 +124,7 @@ proc rfc_port_registers {} {
   return [dict keys $registers]
 }
 
-proc rfc_port_skew_moves {clock corner limit} {
+proc rfc_port_skew_moves {clock corner limit {fraction 0.8}} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
     error "port skew: no arrival of $clock at corner $corner"
@@ -136,7 +167,7 @@ proc rfc_port_skew_moves {clock corner limit} {
 
   set moves {}
   set moved_to [dict create]
-  set threshold [expr {0.8 * $limit}]
+  set threshold [expr {$fraction * $limit}]
   set reach [rfc_dbu 35.0]
   foreach name [rfc_port_registers] {
     if {![dict exists $arrival $name]} {
@@ -152,6 +183,11 @@ proc rfc_port_skew_moves {clock corner limit} {
     set best ""
     set best_offset $offset
     set candidates [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : {}}]
+    if {$offset > 0} {
+      foreach ancestor [rfc_tree_ancestors [$clock_pin getNet] $clock $corner 2] {
+        lappend candidates [list {*}$ancestor $x $y]
+      }
+    }
     foreach leaf $candidates {
       lassign $leaf net_name time leaf_x leaf_y
       if {abs($leaf_x - $x) + abs($leaf_y - $y) > $reach
@@ -163,8 +199,8 @@ proc rfc_port_skew_moves {clock corner limit} {
         set best_offset [expr {$time - $mean}]
       }
     }
-    puts [format "ECO: port register %s at %+.1f ps from the mean of %s%s" $name [expr {$offset * 1e12}] $clock \
-      [expr {$best eq "" ? ", no nearer leaf within reach" : [format ", moves to %s (%+.1f ps)" $best [expr {$best_offset * 1e12}]]}]]
+    puts [format "Port skew: register %s at %+.1f ps from the mean of %s%s" $name [expr {$offset * 1e12}] $clock \
+      [expr {$best eq "" ? ", no nearer net within reach" : [format ", moves to %s (%+.1f ps)" $best [expr {$best_offset * 1e12}]]}]]
     if {$best ne ""} {
       lappend moves [list $clock_pin [$block findNet $best]]
       dict incr moved_to $best
