@@ -93,6 +93,12 @@ export RFC_ROOT_SKEW = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# Run second-pass broke the 320 ps slew limit by up to 58 ps (18%) on two
+# buffered nets of 76 and 142 loads, whose routed wires were longer than
+# placement's estimate. Buffering repairs to a quarter below the limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+
 # REPORTS
 # scan_mode selects the clock ahead of the port delays' reference pins, and
 # the stock report_checks between registers did not finish after that.

@@ -51,5 +51,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # SRAM supply pins run east to west on M4 and join the M5 straps above.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+# The halo is where the core grid places no vias. At 2.0 um it covered the
+# whole 3.4 um channel between two stacked banks, so the rails there were fed
+# only from beyond the banks' ends, 21.6 um apart, and run second-pass had its
+# worst drop (3.42%) in that channel. Rows stop 1.08 um from a macro, so a
+# halo of 1.0 um gives every rail its vias at each M5 strap.
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
