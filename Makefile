@@ -39,7 +39,7 @@ signoff:
 	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
 	$(MAKE) eco macro-libs views
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
-		--out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
+		--record --out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
 
 # PROJECT CHECKS
 # The project's own scripts for what the sign-off command does not measure,

@@ -26,6 +26,8 @@ report_worst_slack -max
 report_worst_slack -min
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set slew_slack [sta::max_slew_check_slack]
+puts "ECO: worst slew slack [format %.1f $slew_slack] ps"
 
 # PORT REGISTER SKEW
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
@@ -36,7 +38,7 @@ foreach clock {clk lite_clk} {
 }
 
 # A clean database passes through unchanged.
-if {$setup_slack >= 0 && $hold_slack >= 0 && ![llength $skew_moves]} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_slack >= 0 && ![llength $skew_moves]} {
   puts "ECO: no violation, database unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -71,6 +73,10 @@ rfc_apply_moves $skew_moves
 puts "ECO: [llength $skew_moves] port registers moved to another leaf"
 remove_fillers
 global_route -start_incremental
+
+# Long high-fanout nets can break the slew limit only once routed: buffer
+# them with margin before timing repair.
+repair_design -slew_margin 15 -cap_margin 10 -verbose
 repair_timing_helper
 
 # PLACEMENT
