@@ -100,3 +100,14 @@ something gives the diagnosis and the fix.
      - 67,105
      - 9,224
      - :doc:`second-pass`
+   * - third-pass
+     - 96a5de0
+     - routed, GDS, ECO, full sign-off (one ``make signoff``)
+     - +15.2 (SS, sign-off)
+     - 0
+     - +4.4 (shift, FF); +6.8 (func, FF)
+     - 0
+     - 0
+     - 66,998
+     - 9,229
+     - :doc:`third-pass`

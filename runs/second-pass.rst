@@ -129,3 +129,13 @@ What failed or went unchecked
   second-pass views and no sign-off after the ECO.
 * ``make signoff`` was not run as one command; the stages ran one after the
   other with the same make targets.
+
+Later: the ECO stage on this database
+=====================================
+
+Run alone later, the ECO's detailed routing stopped once more with DRT-1231
+on the same pin, and the retry, with that net's wires destroyed, routed with
+no violation in 41 minutes. A timing-only run of sign-off on the result is
+summarized in ``runs/third-pass.rst``: slew and the FF hold miss were gone,
+port skew was 50.7 ps with 9 registers over, and one shift and capture hold
+endpoint missed by 0.97 ps at SS.
