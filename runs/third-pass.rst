@@ -113,8 +113,10 @@ not pass::
 After the run, the views that ``make signoff`` had built from this run's
 ECO database were copied to ``handoff/`` (the second step of
 ``make views-commit``), and the rows that no longer fail were taken out of
-``signoff/pending``. No sign-off run has judged the repository in that
-state yet.
+``signoff/pending``. A partial run of sign-off on the same database
+(``--only rebuilt,electrical,clocks,slack,ir``, ``runs/third-pass-after.txt``,
+not a sign-off) then passed ``rebuilt``, ``slack`` and ``ir``, and left
+``clocks`` and ``electrical`` open on the two pending rows alone.
 
 Causes
 ======
