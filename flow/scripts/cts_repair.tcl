@@ -114,7 +114,7 @@ if {$added} {
 # Run second-pass missed the port skew limit by 17.6 ps: whole win_data and
 # beat_data groups hung on late leaves, with no earlier leaf in the ECO's
 # reach. Here, with room to spare for routing, registers past half the limit
-# move to a nearer-mean leaf or up the tree (port_skew.tcl).
+# move to a nearer-mean leaf (port_skew.tcl).
 source $::env(FLOW_SCRIPTS)/port_skew.tcl
 estimate_parasitics -placement
 set skew_moves {}

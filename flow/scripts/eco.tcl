@@ -6,6 +6,12 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RFC_ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The stock stages set the project's dont-use list themselves; read_db does
+# not. Without it, run third-pass's ECO buffered a 43 um wire with the delay
+# cell HB1xp67 (wire14812), whose output reached 339 ps of slew at SS once
+# routed, against the 320 ps limit, and hold repair used HB4xp67.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # PARASITICS

@@ -1,11 +1,17 @@
 # PORT REGISTER SKEW
 # Sign-off holds every register at a functional port within 5% of the period
 # of its clock's mean register arrival. A port register past a fraction of
-# that (0.8 in the ECO, 0.5 after the tree) moves to another net of its own
-# branch (same gate or root, buffers between) that arrives nearest the mean:
-# a leaf whose driver lies within 35 um, or, for a late register, one of the
-# two nets above its own leaf. A net takes at most three such registers, so
-# that its own arrival holds.
+# that (0.8 in the ECO, 0.5 after the tree) moves to another leaf net of its
+# own branch (same gate or root, buffers between) that arrives nearest the
+# mean, whose driver lies within 35 um. A net takes at most three such
+# registers, so that its own arrival holds.
+#
+# Nets above a leaf are offered only when asked for (levels > 0), and the
+# flow does not ask. Run third-pass moved six late registers onto trunk nets
+# of group 0: those nets run 150 um from one buffer to ten leaves, and their
+# far ends, with the six registers, reached 151 ps of clock slew at TT once
+# routed, against the 60 ps limit. Left on their leaves, such registers
+# ended within 34 ps of the mean (limit 46.9 ps).
 
 proc rfc_tree_source {net} {
   while {1} {
@@ -124,7 +130,7 @@ proc rfc_port_registers {} {
   return [dict keys $registers]
 }
 
-proc rfc_port_skew_moves {clock corner limit {fraction 0.8}} {
+proc rfc_port_skew_moves {clock corner limit {fraction 0.8} {levels 0}} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict exists $means $corner]} {
     error "port skew: no arrival of $clock at corner $corner"
@@ -183,8 +189,8 @@ proc rfc_port_skew_moves {clock corner limit {fraction 0.8}} {
     set best ""
     set best_offset $offset
     set candidates [expr {[dict exists $leaves $source] ? [dict get $leaves $source] : {}}]
-    if {$offset > 0} {
-      foreach ancestor [rfc_tree_ancestors [$clock_pin getNet] $clock $corner 2] {
+    if {$offset > 0 && $levels > 0} {
+      foreach ancestor [rfc_tree_ancestors [$clock_pin getNet] $clock $corner $levels] {
         lappend candidates [list {*}$ancestor $x $y]
       }
     }
