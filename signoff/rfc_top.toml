@@ -109,3 +109,19 @@ built = "build/views/*.lib"
 [[rebuilt]]
 committed = "handoff/*.lef"
 built = "build/views/*.lef"
+
+# FAULTS
+# Memory faults planted at each macro's read port or address (tests/faults).
+# The bench's MBIST run must catch each: a stuck column in both macro kinds,
+# and an address decoder fault that March C- is built to find.
+[[fault]]
+patch = "tests/faults/pixel_bit_stuck_at_0.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/tag_bit_stuck_at_1.patch"
+fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/pixel_address_alias.patch"
+fails = "bench:run/test=mbist"
