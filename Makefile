@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/rfc_top.toml
 THREADS      ?= 8
 
-.PHONY: all test ci bench mutants coverage vectors model early check-floorplan signoff own-checks clean
+.PHONY: all test ci bench mutants coverage faults vectors model early check-floorplan signoff own-checks clean
 
 all: place
 
@@ -25,6 +25,10 @@ coverage:
 
 model:
 	bash model/run_models.sh
+
+# Memory faults that the MBIST run must catch (tests/faults)
+faults:
+	$(SIGNOFF) run $(CONFIG) --only faults -j 4 --out build/signoff/faults
 
 # PHYSICAL FLOW
 include flow/flow.mk

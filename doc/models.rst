@@ -6,7 +6,7 @@ allocation, fill, retire, invalidate and the configuration drain) is checked
 in two Murphi models before its RTL is written. Both run at the smallest size
 at which requests collide: one set of two ways, three tiles in that set (tiles
 0 and 1 of reference 0, tile 2 of reference 1), a miss queue of two and a
-reorder buffer of two or three.
+reorder buffer of two in the message model and four in the pipeline model.
 
 - ``model/murphi/rfc_messages.m`` holds the units as state machines that
   exchange messages in any interleaving. A message that arrives in a state
@@ -15,7 +15,7 @@ reorder buffer of two or three.
   with the tag word, the line state, stages 1 to 3, the reorder buffer head,
   the miss queue and the fills. It has only the stalls and forwarding of the
   plan (Misses, ordering and line protection) and of the fixes to the design
-  review.
+  review, and the replay register and invalidate walk of the RTL.
 
 ``make model`` runs ``model/run_models.sh``. It generates each verifier with
 ``rumur`` (Debian package ``rumur``, version 2025.02.02), compiles it with
@@ -112,17 +112,25 @@ either reference. Every register changes on the edge at the end of the cycle.
      - clamp register (the RTL's clamp result register); tag read at its
        leaving edge
    * - stage 2
-     - compare on the merged view, victim choice, replay; tag bank output
+     - compare on the merged view, victim choice; tag bank output and the
+       killed flag
+   * - replay register
+     - the lookup that failed or was killed in stage 2; takes the tag port
+       ahead of stage 1 on the next edge
    * - stage 3
      - line state, reorder buffer, miss queue and tag write on its edge
    * - reorder buffer
-     - three entries; the head issues its read and retires
+     - four entries; the head issues its read and retires
    * - miss queue
      - two entries, AR in order, bursts return in order
    * - crossbar
      - one credit; issue to output FIFO in one edge
    * - configuration
      - ``accept_stall``, the registered ``req_ready``, accepted minus returned
+   * - invalidate walk
+     - ``inval_valid``, then four references one per cycle with the mask, and
+       the drop of each reference one edge later; the model's two references
+       are the last two
 
 The fixes are constants at the top of the model. Each is on in the runs of
 ``make model``. Turned off, each one fails on its own property.
@@ -149,9 +157,36 @@ The fixes are constants at the top of the model. Each is on in the runs of
      - found here, see below
      - request accepted at the edge that applies a change
 
+With ``REPLAY`` off, a lookup with no free way holds in stage 2 and compares
+its old word again, as the plan had it.
+
+The replay register and the invalidate walk follow the RTL (decisions 5 and
+12). Each is also run broken as an RTL edit could break it, in a variant that
+``run_models.sh`` makes with ``sed``, and each variant fails on its own
+property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - edit
+     - property that fails
+   * - ``rfc_pipeline_kill``
+     - the lookup killed behind a failed one is dropped, not replayed
+     - accepted minus returned matches the requests held
+   * - ``rfc_pipeline_walk``
+     - lookups read their tags during the walk
+     - invalidate of a line in use
+   * - ``rfc_pipeline_restart``
+     - a pulse during a walk restarts it with its own mask only
+     - no stale line open to requests
+
 The pipeline model also checks ownership, counts, one line per tile, stale
 lines, window order and samples, and progress (liveness, stuck states), as
-the message model does.
+the message model does. It also checks that the replay register never reads
+in a cycle with a tag write, because the RTL gives it the tag port without a
+check, and that accepted minus returned equals the requests held in the
+stages, the replay register, the reorder buffer and the window slot.
 
 Decisions for the RTL
 ---------------------
@@ -180,13 +215,12 @@ follow them.
    same condition. Otherwise the lookup has no free way.
 5. A lookup with no free way in some bank of its footprint reads all of its
    tag words again. It compares only in a cycle that follows such a read, and
-   never again on a word that it already compared. The model keeps it in
-   stage 2 and reads again on the next edge that no tag write takes, while the
-   clamp register holds. The RTL moves it into a replay register instead,
-   which takes the tag port on the next edge ahead of the clamp. No tag write
-   takes a bank on that edge, because the failed compare sent nothing to
-   stage 3. The lookup that entered stage 2 behind it is killed and replayed
-   after it, so the two alternate until the first one advances.
+   never again on a word that it already compared. It moves into a replay
+   register, which takes the tag port on the next edge ahead of the clamp.
+   No tag write takes a bank on that edge, because the failed compare sent
+   nothing to stage 3. The lookup that entered stage 2 behind it is killed
+   and replayed after it, so the two alternate until the first one advances.
+   No new lookup leaves the clamp while the replay register is full.
 6. A tag write carries the whole merged word with the victim's half replaced.
 7. A count rises on the stage 3 edge and falls on the edge of the head's read
    issue. Both on one edge for one line cancel. Counts never exceed
@@ -203,10 +237,11 @@ follow them.
 11. ``rfc_config`` raises a new drain request only while the acknowledge of
     the previous one is low (four-phase).
 12. ``inval_valid`` pulses on the ``clk`` edge that sees the drain request
-    fall, the edge at which ``accept_stall`` falls. The model clears the valid
-    bits on that edge. The RTL clears them by a walk over the 16 references,
-    one per cycle, and holds every tag read from the pulse until the walk has
-    ended, so no compare sees a line that the walk has yet to clear.
+    fall, the edge at which ``accept_stall`` falls. A walk over the 16
+    references, one per cycle from the next cycle, clears the valid bits of
+    each masked reference one edge after its step. Every tag read waits from
+    the pulse until the walk has ended, so no compare sees a line that the
+    walk has yet to clear. A pulse during a walk restarts it with both masks.
 13. ``lite_rst_n`` during a drain drops the request. The ``clk`` half then
     lowers ``accept_stall`` without applying anything, and the write is lost
     with its response, because the AXI4-Lite master is reset with the slave.
@@ -241,8 +276,9 @@ Results
 -------
 
 Runs of ``make model`` with every fix on. The time is the verifier's own.
-The whole script, nineteen verifiers with their generation and compilation,
-takes about two minutes on two threads.
+The whole script, 26 verifiers with their generation and compilation, takes
+about five and a half minutes on two threads. Most of the pipeline run is the
+liveness proof, which took about 125 s of its 175 s.
 
 .. list-table::
    :header-rows: 1
@@ -255,25 +291,32 @@ takes about two minutes on two threads.
    * - message model, with resets
      - 693,120
      - 4,457,540
-     - 9 s
+     - 10 s
      - no error
    * - message model, without resets, liveness
      - 462,688
      - 1,533,984
-     - 9 s
+     - 11 s
      - no error
    * - pipeline model, liveness
-     - 435,852
-     - 4,156,932
-     - 54 s
+     - 1,019,952
+     - 10,200,376
+     - 175 s
      - no error
 
-The script also runs each fix turned off and checks that it fails on its
-named property, and it checks that the passing runs reach a full reorder
-buffer, a full miss queue, a replay held by a tag write, a lookup with no
-free way, a stage 1 held by a tag write, a register write with a lookup in
-stage 3, ``lite_rst_n`` during a drain and ``rst_n`` with a drain pending.
+The script also runs each fix turned off and each broken variant of the
+replay and the walk, and checks that each fails on its named property. It
+checks that the passing runs reach a full reorder buffer, a full miss queue,
+a lookup killed behind a replay, a killed lookup waiting in the replay
+register while the failed one compares again, a lookup with no free way, a
+stage 1 held by a tag write, a register write with a lookup in stage 3, a
+lookup waiting for the walk, a drop that clears a line, a pulse that restarts
+a walk, ``lite_rst_n`` during a drain and ``rst_n`` with a drain pending.
 Every one is reached.
+
+With a reorder buffer of three entries the kill was never reached, for the
+reason given under What the models leave out, so the pipeline model has
+four.
 
 The first run of the message model failed. Its retire was a message that
 could lag the window, so a drain finished on the window and then invalidated
@@ -313,11 +356,11 @@ R2, stale key in the other way
   and each tile must have been fetched exactly once.
 
 R6, stalled lookup outlives its word
-  Trace (``REPLAY`` off): the word holds {0, 0}. Two requests for tile 1 fill
+  Trace (``REPLAY`` off): the word holds {0, 1}. Two requests for tile 0 fill
   way 0 and stay referenced, because ``win_ready`` is low. Tile 2 then
-  allocates way 1, and tile 0 reads its word one cycle behind it, before the
+  allocates way 1, and tile 1 reads its word one cycle behind it, before the
   write. Its compare, with tile 2 forwarded, finds no free way. In the next
-  cycle tile 2 has landed and left the forwarding, so tile 0 compares again
+  cycle tile 2 has landed and left the forwarding, so tile 1 compares again
   on the old word, finds its own key in way 1 and hits tile 2's line.
 
   Bench (``test=hazards``): with a memory latency of 40 cycles, three tiles
@@ -326,10 +369,10 @@ R6, stalled lookup outlives its word
   trial starts with both ways of its set valid.
 
 Second review, case 1: reorder buffer full
-  Trace (``CREDITS`` off): tile 0 is requested in four successive cycles with
-  AR held off. The first misses and the next two merge into its line. The
-  fourth reaches stage 3 with the reorder buffer full and its head waiting
-  for the fill.
+  Trace (``CREDITS`` off): tile 0 is requested in six successive cycles with
+  AR held off, and five are accepted. The first misses and the others merge
+  into its line. The fifth reaches stage 3 with the reorder buffer full and
+  its head waiting for the fill.
 
   Bench (``test=hazards``): a miss with a memory latency of 60 cycles is
   followed by 26 to 33 hits on a cached tile, more than the reorder buffer of
@@ -377,22 +420,56 @@ Acknowledge of the last command
   each response is taken at once. Every window must show the picture in force
   when its request was accepted.
 
+Lookup killed behind a replay, not replayed
+  Trace (``rfc_pipeline_kill``): tiles 0 and 1 fill both ways and stay
+  referenced. Tile 2 compares with no free way and moves into the replay
+  register, while tile 0, requested behind it, enters stage 2 and is killed.
+  In the next cycle tile 2 reads again and the killed request is in no stage,
+  so accepted minus returned is one more than the requests held.
+
+  Bench (``test=hazards``): the R6 case above requests more tiles right
+  behind the replayed one. Whether one of them is killed in the RTL has not
+  been checked.
+
+Lookup during the walk
+  Trace (``rfc_pipeline_walk``): a write to reference 1 is applied with
+  nothing cached, and tile 2 is requested in the first cycle of the walk. It
+  misses and allocates way 0 before the walk reaches reference 1, and the
+  drop of reference 1 then finds that line pending and referenced.
+
+  Bench (``test=config``): in the write sweep above, requests of reference 3
+  wait behind the drain and are accepted while the walk that clears
+  reference 3 runs.
+
+Walk restarted with the new mask only
+  Trace (``rfc_pipeline_restart``): tile 2 is fetched and returned. A write
+  to reference 1 starts a walk, and a write to reference 0 is applied three
+  cycles later, before the walk has reached reference 1. The restarted walk
+  clears reference 0 only, so tile 2's line keeps its old samples after the
+  walk.
+
+  Bench: no directed case yet. It needs two writes closer together than a
+  walk.
+
 What the models leave out
 -------------------------
 
 - One tag bank and one set. Footprints of two to four tiles, a replay caused
   by one bank of a footprint while others hit, and a head with four lines are
   not in the pipeline model. We have not tried a second bank. R6 needs a
-  reorder buffer of three, and a second bank would need a miss queue of at
-  least four at the reservation rule of decision 1.
+  reorder buffer of three. A lookup killed behind a replay needs four,
+  because the failed lookup needs both ways held by reorder buffer entries
+  and the lookup behind it still needs a free entry. A second bank would
+  need a miss queue of at least four at the reservation rule of decision 1.
 - A miss queue reservation of one per lookup in place of four, a reorder
-  buffer of three in place of 16, and one crossbar credit in place of five.
+  buffer of four in place of 16, and one crossbar credit in place of five.
 - The skid slot and the input register in front of the clamp result register
   are not modelled. They hold requests in order and change no protocol state.
-- The RTL's replay register, and its kill and replay of the lookup behind a
-  failed one (decision 5), are not in the pipeline model, which keeps the
-  failed lookup in stage 2. Only the bench covers that scheme.
-- The invalidate walk of the RTL (decision 12) is one edge in both models.
+- The walk visits four references in place of 16, so lookups wait five
+  cycles from the pulse, or six when reference 1 is in the mask, in place of
+  17 or 18. The pipeline model's drain is shorter than the RTL's, so a
+  second pulse can come three cycles after the first. The message model
+  still clears the lines of an invalidate in one step.
 - The read issue, the capture and the output load (edges 5 to 7 of the hit
   pipeline) are one edge, and the four beats of a burst are one event. Read
   responses with an error, MBIST mode, the clamp arithmetic and the crossbar

@@ -86,14 +86,23 @@ run rfc_pipeline_rob_full "$pipeline" 'stage 3 finds the reorder buffer full' \
   's/^  CREDITS                : true;/  CREDITS                : false;/'
 run rfc_pipeline_miss_full "$pipeline" 'stage 3 finds the miss queue full' \
   's/^  CREDITS                : true;/  CREDITS                : false;/' \
-  's/^  MISS_SIZE     : 2;/  MISS_SIZE     : 1;/' \
-  's/^  ROB_SIZE      : 3;/  ROB_SIZE      : 4;/'
+  's/^  MISS_SIZE     : 2;/  MISS_SIZE     : 1;/'
 run rfc_pipeline_ready "$pipeline" 'request accepted at the edge that applies a change' \
   's/^  READY_LOW_BEFORE_APPLY : true;/  READY_LOW_BEFORE_APPLY : false;/'
 run rfc_messages_drain "$messages" 'configuration applied under traffic' \
   's/^  DRAIN_ON_COUNT : true;/  DRAIN_ON_COUNT : false;/'
 run rfc_messages_handshake "$messages" 'invalidate sent before the last one was taken' \
   's/^  ACK_LOW_FIRST  : true;/  ACK_LOW_FIRST  : false;/'
+
+# RTL SCHEMES
+# The replay register and the invalidate walk, each broken the way an RTL
+# edit could break it.
+run rfc_pipeline_kill "$pipeline" 'invariant "accepted minus returned matches the requests held" failed' \
+  '/^  requeue := /s/(compare_killed | fail)/fail/'
+run rfc_pipeline_walk "$pipeline" 'invalidate of a line in use' \
+  's/^  walk_hold := inval_valid | walk_busy | drop_valid;/  walk_hold := false;/'
+run rfc_pipeline_restart "$pipeline" 'invariant "no stale line open to requests" failed' \
+  's/^    if !walk_busy then/    if true then/'
 
 # REACH
 # Conditions that the passing runs must visit. Each is added as a false
@@ -107,10 +116,14 @@ cover() {
 
 cover reach_rob_full "$pipeline" "rob_count = ROB_SIZE"
 cover reach_miss_full "$pipeline" "miss_count = MISS_SIZE & input_valid"
-cover reach_replay_wait "$pipeline" "compare_valid & !compare.read"
+cover reach_replay_kill "$pipeline" "replay_valid & compare_valid & compare_killed"
+cover reach_replay_alternate "$pipeline" "replay_valid & compare_valid & !compare_killed"
 cover reach_no_free_way "$pipeline" "compare_valid & lines[0].count > 0 & lines[1].count > 0"
 cover reach_port_wait "$pipeline" "input_valid & !compare_valid & write_valid & !write.hit"
 cover reach_drain_stall "$pipeline" "stall & write_valid"
+cover reach_walk_wait "$pipeline" "walk_busy & input_valid"
+cover reach_walk_drop "$pipeline" "drop_valid & exists w : way_t do lines[w].valid & reference(lines[w].tile) + WALK_FIRST = drop_owner end"
+cover reach_walk_restart "$pipeline" "inval_valid & walk_busy"
 cover reach_drain_lite_reset "$messages" "lite_reset & drain_state = DRAIN_WAIT & accept_stall"
 cover reach_drain_clk_reset "$messages" "clk_reset & lite_state = LITE_WAIT_ACK"
 

@@ -25,6 +25,8 @@ step() {
 step bench make bench
 step mutants make mutants
 step coverage make coverage
+step faults make faults
+step model make model
 
 # FLOW THROUGH PLACEMENT
 step place make place

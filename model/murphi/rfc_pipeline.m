@@ -5,18 +5,20 @@ const
   TILES         : 3;
   REFS          : 2;
   WAYS          : 2;
-  ROB_SIZE      : 3;
+  ROB_SIZE      : 4;
   MISS_SIZE     : 2;
   MISS_CREDIT   : 1;              -- miss queue entries reserved per lookup, one per tag bank
   WINDOW_SLOTS  : 1;              -- crossbar credits
-  EXPECT_SIZE   : 3 + ROB_SIZE + WINDOW_SLOTS; -- every stage, reorder buffer, window slot
+  WALK_REFS     : 4;              -- references that the invalidate walk visits
+  WALK_FIRST    : WALK_REFS - REFS; -- walk index of reference 0, so a restart can pass over a mask
+  EXPECT_SIZE   : 4 + ROB_SIZE + WINDOW_SLOTS; -- every stage, replay register, reorder buffer, window slot
 
 -- FIXES
 -- Each constant turns one fix on. Turned off, the property named
 -- after the same fault fails.
   MERGED_VIEW            : true;  -- compare sees the hit or allocation of stage 3
   WHOLE_WORD_FROM_MERGED : true;  -- tag write takes the other way from the merged view
-  REPLAY                 : true;  -- a lookup with no free way reads its tag word again
+  REPLAY                 : true;  -- a lookup with no free way goes back to its tag read
   CREDITS                : true;  -- reorder buffer and miss queue credits taken before the tag read
   READY_LOW_BEFORE_APPLY : true;  -- a change applies only once the registered req_ready is low
 
@@ -25,6 +27,7 @@ type
   request_in_t  : 0..TILES;       -- TILES: no request this cycle
   ref_t         : 0..REFS-1;
   cpu_in_t      : 0..REFS;        -- REFS: no register write this cycle
+  walk_t        : 0..WALK_REFS-1;
   way_t         : 0..WAYS-1;
   version_t     : 0..1;           -- toggles at every applied register write
   count_t       : 0..ROB_SIZE;
@@ -46,7 +49,6 @@ type
 
   compare_t : record
     request     : data_t;
-    read        : boolean;        -- tag word read at the last edge
     word        : word_t;         -- tag bank output
   end;
 
@@ -75,6 +77,15 @@ var
   stall          : boolean;       -- accept_stall
   ready          : boolean;       -- req_ready, registered from accept_stall
   stall_ref      : ref_t;
+  inval_valid    : boolean;       -- pulse on the edge that lowers accept_stall
+  inval_ref      : ref_t;
+
+  -- INVALIDATE WALK
+  walk_busy      : boolean;
+  walk_index     : walk_t;
+  walk_mask      : array [walk_t] of boolean;
+  drop_valid     : boolean;       -- clears the lines of drop_owner at the next edge
+  drop_owner     : walk_t;
 
   -- REQUESTER
   expected_count : 0..EXPECT_SIZE;
@@ -89,7 +100,10 @@ var
   input_valid    : boolean;       -- clamp input register, stage 1
   input          : data_t;
   compare_valid  : boolean;       -- stage 2
+  compare_killed : boolean;
   compare        : compare_t;
+  replay_valid   : boolean;       -- reads its tag word ahead of stage 1
+  replay         : data_t;
   write_valid    : boolean;       -- stage 3
   write          : write_t;
 
@@ -147,6 +161,13 @@ startstate "reset"
   stall := false;
   ready := true;
   undefine stall_ref;
+  inval_valid := false;
+  undefine inval_ref;
+  walk_busy := false;
+  undefine walk_index;
+  undefine walk_mask;
+  drop_valid := false;
+  undefine drop_owner;
   expected_count := 0;
   undefine expected;
   tag_word[0] := key0;
@@ -162,7 +183,10 @@ startstate "reset"
   input_valid := false;
   undefine input;
   compare_valid := false;
+  compare_killed := false;
   undefine compare;
+  replay_valid := false;
+  undefine replay;
   write_valid := false;
   undefine write;
   rob_count := 0;
@@ -194,8 +218,12 @@ var
   compare_now   : boolean;
   advance       : boolean;
   no_way        : boolean;
-  reread        : boolean;
+  fail          : boolean;
+  walk_hold     : boolean;
+  lookup_ready  : boolean;
   enter         : boolean;
+  requeue       : boolean;
+  requeued      : data_t;
   accept        : boolean;
   apply         : boolean;
   credit        : boolean;
@@ -252,7 +280,8 @@ begin
   endif;
 
   -- STAGE 2
-  compare_now := compare_valid & compare.read;
+  -- A killed lookup only waits for the replay register.
+  compare_now := compare_valid & !compare_killed;
   advance := false;
   no_way := false;
   if compare_now then
@@ -315,14 +344,12 @@ begin
       endif;
     endif;
   endif;
+  fail := compare_now & no_way;
 
   -- TAG PORT
-  -- A tag write owns the bank for its cycle. A replayed lookup reads its word
-  -- again ahead of stage 1.
-  reread := compare_valid & !advance & (!compare_now | (no_way & REPLAY));
-  if reread & port_busy then
-    reread := false;
-  endif;
+  -- A tag write owns the bank for its cycle. The replay register reads ahead of
+  -- stage 1 and takes no credits, because lookups wait while it is full.
+  walk_hold := inval_valid | walk_busy | drop_valid;
 
   if CREDITS then
     credit := rob_count + b2i(compare_valid) + b2i(write_valid) + 1 <= ROB_SIZE
@@ -330,7 +357,11 @@ begin
   else
     credit := true;
   endif;
-  enter := input_valid & (!compare_valid | advance) & credit & !port_busy;
+  lookup_ready := !replay_valid & !walk_hold & credit & !port_busy;
+  enter := input_valid & lookup_ready;
+  if !REPLAY then
+    enter := enter & (!compare_valid | advance);
+  endif;
 
   accept := request_in != TILES & (!input_valid | enter);
 
@@ -342,7 +373,7 @@ begin
     error "request accepted at the edge that applies a change";
   endif;
   if apply then
-    if input_valid | compare_valid | write_valid | rob_count > 0 | miss_count > 0 | window_count > 0 then
+    if input_valid | compare_valid | replay_valid | write_valid | rob_count > 0 | miss_count > 0 | window_count > 0 then
       error "configuration applied under traffic";
     endif;
   endif;
@@ -363,6 +394,20 @@ begin
     lines[retire_way].count := lines[retire_way].count - 1;
   endif;
 
+  -- An allocation on the same edge wins over the drop, as in the line state.
+  if drop_valid then
+    for w : way_t do
+      if lines[w].valid & reference(lines[w].tile) + WALK_FIRST = drop_owner then
+        if lines[w].pending | lines[w].count != 0 then
+          error "invalidate of a line in use";
+        endif;
+        lines[w].valid := false;
+        undefine lines[w].tile;
+        undefine lines[w].data;
+      endif;
+    end;
+  endif;
+
   if land_now then
     alias line : lines[land_way] do
       if !write.hit then
@@ -380,21 +425,54 @@ begin
     lru := other(land_way);
   endif;
 
+  -- EDGE: INVALIDATE WALK
+  -- One reference per cycle from the cycle after the pulse. A pulse during a
+  -- walk restarts it with both masks.
+  if walk_busy then
+    drop_valid := walk_mask[walk_index];
+  else
+    drop_valid := false;
+  endif;
+  if drop_valid then
+    drop_owner := walk_index;
+  else
+    undefine drop_owner;
+  endif;
+
+  if inval_valid then
+    if !walk_busy then
+      for i : walk_t do
+        walk_mask[i] := false;
+      end;
+    endif;
+    walk_mask[inval_ref + WALK_FIRST] := true;
+    walk_busy := true;
+    walk_index := 0;
+  elsif walk_busy then
+    if walk_index = WALK_REFS-1 then
+      walk_busy := false;
+      undefine walk_index;
+      undefine walk_mask;
+    else
+      walk_index := walk_index + 1;
+    endif;
+  endif;
+
+  -- EDGE: CONFIGURATION
   ready := !stall;
   if apply then
     version[stall_ref] := 1 - version[stall_ref];
-    for w : way_t do
-      if lines[w].valid & reference(lines[w].tile) = stall_ref then
-        lines[w].valid := false;
-        undefine lines[w].tile;
-        undefine lines[w].data;
-      endif;
-    end;
+    inval_valid := true;
+    inval_ref := stall_ref;
     stall := false;
     undefine stall_ref;
-  elsif cpu_in != REFS then
-    stall := true;
-    stall_ref := cpu_in;
+  else
+    inval_valid := false;
+    undefine inval_ref;
+    if cpu_in != REFS then
+      stall := true;
+      stall_ref := cpu_in;
+    endif;
   endif;
 
   -- EDGE: WINDOW
@@ -483,21 +561,37 @@ begin
     undefine write;
   endif;
 
-  if enter then
+  -- A failed lookup and the one killed behind it swap with the replay
+  -- register, so the two alternate until the older one advances.
+  requeue := REPLAY & compare_valid & (compare_killed | fail);
+  if requeue then
+    requeued := compare.request;
+  endif;
+
+  if replay_valid then
     compare_valid := true;
-    compare.request := input;
-    compare.read := true;
+    compare_killed := fail;
+    compare.request := replay;
     compare.word := tag_word;
-  elsif advance then
+  elsif enter then
+    compare_valid := true;
+    compare_killed := fail;
+    compare.request := input;
+    compare.word := tag_word;
+  elsif !REPLAY & fail then
+    compare_valid := true;
+  else
     compare_valid := false;
+    compare_killed := false;
     undefine compare;
-  elsif compare_valid then
-    if reread then
-      compare.read := true;
-      compare.word := tag_word;
-    elsif no_way | !compare.read then
-      compare.read := REPLAY = false;
-    endif;
+  endif;
+
+  if requeue then
+    replay_valid := true;
+    replay := requeued;
+  else
+    replay_valid := false;
+    undefine replay;
   endif;
 
   if accept then
@@ -529,6 +623,14 @@ invariant "R6 every hit names its own line"
   (write_valid & write.hit) ->
     (lines[write.way].valid & lines[write.way].tile = write.request.tile);
 
+-- REPLAY
+invariant "replay reads in a cycle without a tag write"
+  replay_valid -> !write_valid;
+
+invariant "accepted minus returned matches the requests held"
+  expected_count = b2i(input_valid) + b2i(compare_valid) + b2i(replay_valid)
+                   + b2i(write_valid) + rob_count + window_count;
+
 -- OWNERSHIP
 invariant "every queued request names its own line"
   forall i : 0..ROB_SIZE-1 do
@@ -545,7 +647,13 @@ invariant "one line per tile"
 
 -- DATA
 invariant "no stale line open to requests"
-  !stall ->
+  (!stall & !inval_valid & !walk_busy & !drop_valid) ->
+    forall w : way_t do
+      (lines[w].valid & !lines[w].pending) -> lines[w].data.version = version[reference(lines[w].tile)]
+    end;
+
+invariant "no compare sees a line that the walk has yet to clear"
+  (compare_valid & !compare_killed) ->
     forall w : way_t do
       (lines[w].valid & !lines[w].pending) -> lines[w].data.version = version[reference(lines[w].tile)]
     end;
