@@ -227,5 +227,7 @@ The remaining bench runs cover normal function rather than a review fault.
      - error responses on fills, STATUS bit 0 set, kept and cleared
    * - ``test=mbist``
      - a passing MBIST run through ``mbist_done``, ``mbist_fail``, MBIST_FAIL
-       and STATUS, no request accepted meanwhile, then traffic after reset. A
-       failing macro is not injected yet.
+       and STATUS, no request accepted meanwhile, then traffic after reset.
+       Sign-off's faults check plants three macro faults (a stuck-at-0 pixel
+       column, a stuck-at-1 tag column, pixel address bit 3 ignored), and
+       this run fails on each with ``mbist_fail`` high.
