@@ -111,3 +111,15 @@ something gives the diagnosis and the fix.
      - 66,998
      - 9,229
      - :doc:`third-pass`
+   * - fourth-pass
+     - 96a5de0
+     - routed, GDS, ECO, full sign-off (one ``make signoff``), then sign-off
+       again with the run's views committed
+     - +11.0 (SS, sign-off)
+     - 0
+     - +9.3 (func and test modes, FF); +16.7 (func, SS)
+     - 0
+     - 0
+     - 66,722
+     - 9,201
+     - :doc:`fourth-pass`
