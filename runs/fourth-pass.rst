@@ -147,8 +147,9 @@ Left open
 * The trunk nets of group 0 keep 130 to 150 ps edges on the leaf buffers'
   inputs. No limit applies to those pins, but they add insertion delay to
   that branch, which is why its registers sit 27 to 37 ps after the mean.
-* The verdict after the views were committed is a second sign-off run on the
-  databases of this ``make signoff``, not a second ``make signoff`` from a
-  clean checkout. The flow repeats exactly at a fixed thread count (this
-  run's netlist, scan chains and tree-stage arrivals equal third-pass's), but
-  a rebuild at the committed views was not run.
+* The verdict after the views were committed came from a second sign-off
+  run on this run's databases. A ``make signoff`` from a clean checkout of
+  commit 140b0ac, with those views committed, then rebuilt the block with
+  the same cell count, figures and views, and ended ``SIGNOFF PASS``
+  (``rebuilt`` 3 of 3, ``lock`` not applicable because that clone did not
+  stand beside the locked limits; ``runs/fourth-pass-rebuild.txt``).
