@@ -75,3 +75,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"       # request to window, no contention
 max = 9
+
+[[goal]]
+figure = "die_area_um2"                   # outline at RTL freeze: 1.6:1, core at 52% of synthesized cells and macros
+min = 27700
+max = 27800
