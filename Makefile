@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/rfc_top.toml
 THREADS      ?= 8
 
-.PHONY: all test ci bench mutants coverage faults vectors model early check-floorplan signoff own-checks clean
+.PHONY: all test ci bench hazards mutants coverage faults vectors model early check-floorplan signoff own-checks ir-reports clean
 
 all: place
 
@@ -14,8 +14,14 @@ vectors:
 	$(PYTHON) model/rfc_model.py --write tests/cases
 
 # FUNCTION
+# The sign-off bench keeps to the ports, so the hazard counts come from a
+# second build of the same bench with tb/rfc_hazard_probe.sv bound into the
+# design. Both run, and either one failing fails the target.
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench; verdict=$$?; $(MAKE) hazards && exit $$verdict
+
+hazards:
+	$(PYTHON) tb/run_hazards.py --work build/hazards --jobs 4
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants

@@ -88,7 +88,7 @@ First review
      - A lookup with no free way is replayed from its tag read, and the lookup
        behind it is replayed after it.
      - * ``test=hazards``, a third tile in a set whose two ways are pending and
-         referenced
+         referenced (104 replay kills and 268 replayed lookups)
        * Murphi pipeline model, ``REPLAY`` (the model keeps the failed lookup
          in its stage, so the RTL's replay register is covered by the bench
          only)
@@ -100,7 +100,7 @@ First review
      - The drain waits until accepted minus returned requests is zero, with
        ``req_ready`` already low.
      - * ``test=config``, a REF or INVALIDATE write at each of 12 cycle offsets
-         in a request stream
+         in a request stream (834 cycles of drain wait)
        * Murphi message model, ``DRAIN_ON_COUNT``
        * Murphi pipeline model, ``READY_LOW_BEFORE_APPLY``
    * - R8
@@ -172,8 +172,10 @@ A second review of the fixed plan found three more cases.
      - high
      - ROB and miss-queue credits are reserved before the tag read, so no
        lookup waits for an entry after it.
-     - * ``test=hazards``, the ROB filled behind a miss, then a miss followed
-         at once by a request for the tile that it may evict
+     - * ``test=hazards``, the ROB filled behind a miss (244 cycles of ROB
+         credit stall), and the miss queue filled with four-tile misses (255
+         cycles of miss-queue credit stall), each time followed at once by a
+         miss and a request for the tile that it may evict
        * Murphi pipeline model, ``CREDITS``
    * - 2
      - During staggered shift a functional enable opens its clock gate out of
@@ -201,6 +203,84 @@ A second review of the fixed plan found three more cases.
        * placed timing of those paths (run trial-scan: ``m_axi_arready`` to
          the miss queue's sent count is the worst ``func`` path, +3.1 ps);
          the routed timing run is coming with the first full pass
+
+Hazard counts
+=============
+
+The replay, credit and drain rules leave no mark at the ports, so the bench
+cannot tell from outside whether a case reached them. We count them in a second
+build of the same bench, ``make hazards``, which binds a probe
+(``tb/rfc_hazard_probe.sv``) into the tag lookup, the line state and the
+configuration slave. The sign-off bench itself stays at the ports, because the
+sign-off command rejects a bench that reaches inside the design and also runs
+the bench on netlists. ``make bench`` runs both builds and fails when either
+fails.
+
+Every run of the hazard build ends with one ``HAZARD`` line per hazard and one
+per directed case. A directed case fails like any other bench failure when a
+hazard that it is built for stays at zero while it runs. ``+hazard_hold=NAME``
+holds one count at zero, so that this failure can be seen. Cycles in which the
+``clk`` domain is in reset are not counted. Kills, replays and restarts are
+events, and the stalls and the drain wait are ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 28 10 10
+
+   * - Hazard
+     - Counted in each cycle in which
+     - Directed case
+     - In the case
+     - In the run
+   * - ``replay_kill``
+     - a valid lookup sits in the compare stage with ``compare_killed`` set,
+       one cycle behind a failed compare
+     - ``test=hazards``, R6
+     - 104
+     - 1,066
+   * - ``lookup_replay``
+     - ``replay_valid`` is set, so the replay register takes the tag port for
+       a failed or a killed lookup
+     - ``test=hazards``, R6
+     - 268
+     - 2,292
+   * - ``rob_credit_stall``
+     - a lookup waits in the clamp's result register with ``rob_credit`` low,
+       whatever else holds it
+     - ``test=hazards``, second review case 1 with the ROB full
+     - 244
+     - 2,850
+   * - ``miss_credit_stall``
+     - the same with ``miss_credit`` low
+     - ``test=hazards``, second review case 1 with the miss queue full
+     - 255
+     - 3,982
+   * - ``walk_restart``
+     - ``inval_valid`` reaches the line state while ``walk_busy`` is set
+     - ``test=config``, two INVALIDATE writes back to back, through the usual
+       master and then as a pair with no idle slot
+     - 1 and 1
+     - 181
+   * - ``drain_wait``
+     - the drain has settled (``settle`` at 3) and holds back its acknowledge
+       because ``outstanding`` is not zero
+     - ``test=config``, R7
+     - 834
+     - 834
+
+Notes on what the counts showed:
+
+* Replay kills and walk restarts were reached before any count existed. R6
+  kills 104 lookups, and every REF or INVALIDATE write that follows another at
+  once restarts the walk. Every one of the twelve runs reaches some hazard, and
+  ``test=resets,seed=3`` has the most kills (2,325).
+* Through the bench's usual AXI4-Lite master the second invalidate pulse comes
+  16 cycles after the first, in the last cycle of the walk, so those restarts
+  never cut a walk short. The pair with no idle slot brings it after 14 cycles,
+  at reference 13. The lines of reference 15, in the first mask only, are then
+  cleared only because the restarted walk keeps that mask. A scratch copy of
+  the line state that drops the first mask fails this case.
+* Every hazard is reached, so no row is left open.
 
 Other runs
 ==========

@@ -428,6 +428,52 @@ module rfc_tb;
     completed = 1'b1;
   endtask
 
+  // Two writes to one address with no idle slot between them. The second
+  // write waits on the port while the first is answered, and bready stays high.
+  task automatic lite_write_pair(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second);
+    logic address_done;
+    logic data_done;
+    int   sent;
+    int   answered;
+    int   waited;
+
+    lite_lock();
+    address_done = 1'b0;
+    data_done = 1'b0;
+    sent = 0;
+    answered = 0;
+    waited = 0;
+    while (answered < 2) begin
+      lite_slot();
+      s_axil_bready = 1'b1;
+      s_axil_awaddr = address;
+      s_axil_awvalid = sent < 2 && !address_done;
+      s_axil_wdata = sent == 0 ? first : second;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = sent < 2 && !data_done;
+      address_done = address_done || (s_axil_awvalid && s_axil_awready);
+      data_done = data_done || (s_axil_wvalid && s_axil_wready);
+      if (address_done && data_done) begin
+        sent++;
+        address_done = 1'b0;
+        data_done = 1'b0;
+      end
+      if (s_axil_bvalid) begin
+        answered++;
+        if (s_axil_bresp !== OKAY) begin
+          fail($sformatf("write to %h answered %b", address, s_axil_bresp));
+        end
+      end
+      waited++;
+      if (waited > LITE_TIMEOUT) begin
+        fail($sformatf("write pair to %h not answered", address));
+        break;
+      end
+    end
+    lite_slot();
+    lite_release();
+  endtask
+
   task automatic lite_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                            output logic completed);
     int waited;
@@ -735,6 +781,52 @@ module rfc_tb;
     end
   endtask
 
+  // HAZARDS
+  // A directed case fails when a hazard that it is built to reach was never
+  // counted while it ran. Counts exist only in the hazard build.
+  longint hazard_start[HAZARDS];
+  string  hazard_lines[$];
+
+  task automatic hazard_case_start();
+    hazard_start = hazard_counts;
+  endtask
+
+  // needed holds bit (1 << hazard) for each hazard that the case must reach
+  task automatic hazard_case_end(input string label, input logic [HAZARDS-1:0] needed = '0);
+    longint reached;
+    if (!hazard_probe_on) begin
+      return;
+    end
+    for (int hazard = 0; hazard < HAZARDS; hazard++) begin
+      reached = hazard_counts[hazard] - hazard_start[hazard];
+      if (reached > 0 || needed[hazard]) begin
+        hazard_lines.push_back($sformatf("HAZARD %s %s %0d", label, HAZARD_NAMES[hazard], reached));
+      end
+      if (needed[hazard] && reached == 0) begin
+        fail($sformatf("%s never reached hazard %s", label, HAZARD_NAMES[hazard]));
+      end
+    end
+  endtask
+
+  task automatic report_hazards();
+    logic known;
+    if (!hazard_probe_on) begin
+      $display("HAZARD counts not taken: the hazard probe is built only by make hazards");
+      return;
+    end
+    known = hazard_hold == "";
+    for (int hazard = 0; hazard < HAZARDS; hazard++) begin
+      $display("HAZARD %s %0d", HAZARD_NAMES[hazard], hazard_counts[hazard]);
+      known = known || hazard_hold == HAZARD_NAMES[hazard];
+    end
+    foreach (hazard_lines[index]) begin
+      $display("%s", hazard_lines[index]);
+    end
+    if (!known) begin
+      fail($sformatf("+hazard_hold=%s names no hazard", hazard_hold));
+    end
+  endtask
+
   // TESTS
   string clamp_files[2] = '{"tests/cases/clamp_refs.hex", "tests/cases/clamp_windows.hex"};
 
@@ -985,6 +1077,7 @@ module rfc_tb;
     expect_bursts(1, tile_x[2], tile_y[2], 1, "R2 over valid ways");
 
     // R6: both ways referenced by pending misses, a third tile stalls and replays
+    hazard_case_start();
     memory_latency = 40;
     for (int trial = 0; trial < 2; trial++) begin
       bank = 2 + trial;
@@ -1008,9 +1101,11 @@ module rfc_tb;
       request_tile(0, tile_x[3], tile_y[3]);
       wait_idle();
     end
+    hazard_case_end("R6", 1 << REPLAY_KILL | 1 << LOOKUP_REPLAY);
 
     // Second review case 1: reorder buffer nearly full behind a miss; Y, one behind X,
     // wants the unreferenced tile U that X evicts
+    hazard_case_start();
     memory_latency = 60;
     for (int fill = ROB_DEPTH - 6; fill <= ROB_DEPTH + 1; fill++) begin
       bank = 3;
@@ -1039,6 +1134,28 @@ module rfc_tb;
       request_tile(1, tile_x[0], tile_y[0]);
       wait_idle();
     end
+    hazard_case_end("rob_full", 1 << ROB_CREDIT_STALL);
+
+    // The same with the miss queue full: windows over four new tiles each take
+    // four entries ahead of X, and the queue holds sixteen
+    hazard_case_start();
+    for (int windows = 3; windows <= 5; windows++) begin
+      tile_x[2] = placed_tile_x(bank, set, 24 + windows);             // X
+      tile_y[2] = placed_tile_y(bank, set, 24 + windows);
+      memory_latency = 10;
+      request_tile(1, tile_x[0], tile_y[0]);
+      request_tile(1, tile_x[1], tile_y[1]);
+      wait_idle();
+      memory_latency = 60;
+      for (int window = 0; window < windows; window++) begin
+        request(2, 32 * window + 12, 8 * (10 + windows) + 2);
+      end
+      request_tile(1, tile_x[2], tile_y[2]);
+      request_tile(1, tile_x[0], tile_y[0]);
+      wait_idle();
+      expect_bursts(1, tile_x[2], tile_y[2], 1, "miss queue full");
+    end
+    hazard_case_end("miss_queue_full", 1 << MISS_CREDIT_STALL);
 
     // Thrash of one set: eight tiles for two ways
     memory_latency = 8;
@@ -1219,6 +1336,7 @@ module rfc_tb;
     walk_reference_registers();
 
     // R7: reference writes and invalidates at every offset of a request stream
+    hazard_case_start();
     picture = make_picture(3, 0, 300, 70);
     write_reference(3, picture);
     for (int delay = 0; delay < 12; delay++) begin
@@ -1232,6 +1350,7 @@ module rfc_tb;
       endcase
       bench_refs[3] = u_scoreboard.picture(3);
     end
+    hazard_case_end("R7", 1 << DRAIN_WAIT);
 
     // Invalidate clears the lines of the named references only
     picture = make_picture(5, 0, 64, 16);
@@ -1254,6 +1373,32 @@ module rfc_tb;
     request_tile(5, 1, 1);
     wait_idle();
     expect_bursts(5, 1, 1, 3, "miss after a reference write");
+
+    // Two invalidates back to back restart the walk with both masks. Through
+    // write_register the second pulse comes in the first walk's last cycle. A
+    // pair with no idle slot brings it at reference 13, so the lines of
+    // reference 15 are cleared only if the restarted walk kept the first mask.
+    write_reference(15, make_picture(15, 0, 64, 16));
+    request_tile(5, 1, 1);
+    request_tile(15, 1, 1);
+    wait_idle();
+    hazard_case_start();
+    write_register(INVALIDATE_ADDRESS, 32'h8000);
+    write_register(INVALIDATE_ADDRESS, 32'h0020);
+    hazard_case_end("walk_restart", 1 << WALK_RESTART);
+    request_tile(5, 1, 1);
+    request_tile(15, 1, 1);
+    wait_idle();
+    expect_bursts(5, 1, 1, 4, "miss after a restarted walk");
+    expect_bursts(15, 1, 1, 2, "miss after a restarted walk");
+    hazard_case_start();
+    lite_write_pair(INVALIDATE_ADDRESS, 32'h8000, 32'h0020);
+    hazard_case_end("walk_restart_early", 1 << WALK_RESTART);
+    request_tile(5, 1, 1);
+    request_tile(15, 1, 1);
+    wait_idle();
+    expect_bursts(5, 1, 1, 5, "miss after an early walk restart");
+    expect_bursts(15, 1, 1, 3, "miss after an early walk restart");
     expect_register(STATUS_ADDRESS, 32'h4, 32'h4);
   endtask
 
@@ -1604,6 +1749,9 @@ module rfc_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    if (!$value$plusargs("hazard_hold=%s", hazard_hold)) begin
+      hazard_hold = "";
+    end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1636,6 +1784,7 @@ module rfc_tb;
     $display("windows %0d accepted, %0d returned, %0d dropped by reset; bursts %0d; cycles %0d", windows_accepted,
              windows_returned, windows_dropped, memory_bursts, cycle);
     $display("FIGURE cycles %0d", cycle);
+    report_hazards();
     $display("BENCH PASS");
     $finish;
   end

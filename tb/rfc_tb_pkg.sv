@@ -119,4 +119,31 @@ package rfc_tb_pkg;
     return ((bank >> 1) & 1) + 2 * ((set >> 3) & 3) + 8 * (key >> 2);
   endfunction
 
+  // HAZARD COUNTS
+  // rfc_hazard_probe fills these from inside the design. Only the hazard build
+  // (make hazards) binds it, because the sign-off bench keeps to the ports and
+  // also runs on netlists.
+  typedef enum int {
+    REPLAY_KILL,
+    LOOKUP_REPLAY,
+    WALK_RESTART,
+    ROB_CREDIT_STALL,
+    MISS_CREDIT_STALL,
+    DRAIN_WAIT,
+    HAZARDS
+  } hazard_t;
+
+  localparam string HAZARD_NAMES[HAZARDS] = '{"replay_kill", "lookup_replay", "walk_restart", "rob_credit_stall",
+                                              "miss_credit_stall", "drain_wait"};
+
+  bit     hazard_probe_on;         // set by the probe at time zero
+  string  hazard_hold;             // +hazard_hold=NAME keeps that count at zero
+  longint hazard_counts[HAZARDS];
+
+  function automatic void count_hazard(hazard_t hazard);
+    if (HAZARD_NAMES[hazard] != hazard_hold) begin
+      hazard_counts[hazard]++;
+    end
+  endfunction
+
 endpackage
