@@ -83,3 +83,71 @@ proc rfc_clock_root {port_name} {
     }
   }
 }
+
+# ROOT TRIM
+# Each root buffer of the earlier clock in turn tries RVT and SLVT, a few ps
+# slower or faster, and keeps whichever brings the two mean arrivals nearest.
+# A change at the root shifts every register below it alike, so each trial
+# reads the arrival at the first load after the root buffers only. Returns
+# the new mean arrival of the earlier clock.
+proc rfc_root_arrival {clock corner} {
+  set net [rfc_clock_root $clock]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] != 1 || ![string match rfc_${clock}_root* [[$load getInst] getName]]} {
+      break
+    }
+    set net [rfc_output_net [$load getInst]]
+  }
+  sta::worst_slack_cmd max
+  set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $arrivals $clock $corner] * 1e12}]
+}
+
+proc rfc_trim_roots {early early_mean late_mean corner {estimate 1}} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach cell [get_cells -quiet rfc_${early}_root*] {
+    lappend names [get_full_name $cell]
+  }
+  foreach name [lsort $names] {
+    set gap [expr {$late_mean - $early_mean}]
+    if {abs($gap) <= $::env(RFC_ROOT_SKEW)} {
+      break
+    }
+    set original [[[$block findInst $name] getMaster] getName]
+    regsub {_75t_(L|R|SL)$} $original {} stem
+    set best_cell $original
+    set best_gap [expr {abs($gap)}]
+    set base [rfc_root_arrival $early $corner]
+    foreach flavor {L R SL} {
+      set cell ${stem}_75t_$flavor
+      if {$cell eq $original} {
+        continue
+      }
+      replace_cell $name $cell
+      if {$estimate} {
+        estimate_parasitics -placement
+      }
+      set trial_gap [expr {abs($gap - ([rfc_root_arrival $early $corner] - $base))}]
+      if {$trial_gap < $best_gap} {
+        set best_cell $cell
+        set best_gap $trial_gap
+      }
+    }
+    replace_cell $name $best_cell
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set early_mean [expr {$early_mean + [rfc_root_arrival $early $corner] - $base}]
+    puts [format "ROOT: %s made %s, mean arrivals about %.1f ps apart" $name $best_cell [expr {$late_mean - $early_mean}]]
+  }
+  return [mean_clock_arrival $early $corner]
+}

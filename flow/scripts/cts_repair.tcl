@@ -2,38 +2,164 @@ source $::env(FLOW_SCRIPTS)/clock.tcl
 
 set block [ord::get_db_block]
 
+# BRANCH PLACEMENT
+# The tree builder moves a branch buffer that falls on a macro to the macro's
+# nearer edge, whatever side its loads are on. In run fourth-pass every
+# last-level buffer of group 0's east half stood on column A's west edge
+# (x = 51 to 56 um), and clknet_4_4_0 ran from there to leaves 45 to 60 um
+# east, with 130 to 151 ps edges at TT once routed. Every tree buffer now
+# moves to the centre of its loads, from the leaves up, and each leaf buffer
+# then hangs on the nearest last-level buffer of its own tree, with at most
+# twice the tree's mean fanout on any one. Twice round, so that the moved
+# last level draws its leaves back. Every leaf keeps its depth.
+proc rfc_tree_depth {inst} {
+  set depth 0
+  while {1} {
+    set output [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$output eq "NULL" || ![string match clkbuf_* [[$output getInst] getName]]} {
+      return $depth
+    }
+    set inst [$output getInst]
+    incr depth
+  }
+}
+
+proc rfc_place_branches {} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      lappend buffers [list [rfc_tree_depth $inst] $inst]
+    }
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    lassign $entry depth inst
+    if {$depth == 0} {
+      continue
+    }
+    set net [rfc_output_net $inst]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {round($sum_x / $count - $width / 2)}]
+    set y [expr {round($sum_y / $count - $height / 2)}]
+    $inst setLocation $x $y
+    foreach dummy $dummies {
+      $dummy setLocation $x $y
+    }
+  }
+}
+
+proc rfc_leaf_parents {} {
+  set block [ord::get_db_block]
+  set leaf_trees {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName]]} {
+      continue
+    }
+    set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+    if {[regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> tree]} {
+      dict lappend leaf_trees $tree [list $inst $driver]
+    }
+  }
+  set moved 0
+  dict for {tree pairs} $leaf_trees {
+    set drivers {}
+    foreach pair $pairs {
+      dict set drivers [[lindex $pair 1] getName] [lindex $pair 1]
+    }
+    set capacity [expr {int(ceil(2.0 * [llength $pairs] / double([dict size $drivers])))}]
+    set candidates {}
+    foreach pair $pairs {
+      set leaf [lindex $pair 0]
+      lassign [[$leaf findITerm A] getAvgXY] found leaf_x leaf_y
+      dict for {name driver} $drivers {
+        lassign [[$driver findITerm Y] getAvgXY] found x y
+        lappend candidates [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] [$leaf getName] $name]
+      }
+    }
+    set parent {}
+    set fanout {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance leaf_name driver_name
+      if {[dict exists $parent $leaf_name]
+          || ([dict exists $fanout $driver_name] && [dict get $fanout $driver_name] >= $capacity)} {
+        continue
+      }
+      dict set parent $leaf_name $driver_name
+      dict incr fanout $driver_name
+    }
+    dict for {leaf_name driver_name} $parent {
+      set input [[$block findInst $leaf_name] findITerm A]
+      set target [rfc_output_net [$block findInst $driver_name]]
+      if {[$input getNet] ne $target} {
+        $input disconnect
+        $input connect $target
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  rfc_place_branches
+  puts "CTS: round $round, [rfc_leaf_parents] leaf buffers moved to a nearer last-level buffer"
+}
+rfc_place_branches
+detailed_placement
+
 # SRAM CLOCK PINS
 # An SRAM clock pin loads its net with 25 fF, some fifty register clock pins.
 # Hung directly on a leaf or trunk net (run second-pass), it made a branch of
 # group 0's tree 60 to 80 ps later than the mean, and 36 port registers below
 # it broke the port skew limit. Each SRAM now gets a buffer of its own, fed
-# from the net above the leaf nearest its clock pin, so that it is clocked
-# about when that leaf's registers are, and the tree sees one buffer input.
+# from the last-level net whose buffer stands nearest its clock pin, so that
+# it is clocked about when that net's leaves are, and the tree sees one
+# buffer input.
 set sram_buffer [lindex $::env(CTS_BUF_LIST) 0]
 set sram_feeds {}
 dict for {inst_name pin} $::rfc_sram_clocks {
   lassign $pin pin_name net_name
   set sram [$block findInst $inst_name]
   set iterm [$sram findITerm $pin_name]
-  set nearest NULL
-  set nearest_distance 0
+  set feed NULL
+  set feed_distance 0
   foreach leaf [rfc_clock_leaves [$block findNet $net_name]] {
-    set distance [rfc_driver_distance $leaf $iterm]
-    if {$nearest eq "NULL" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    if {![string match clkbuf_leaf_* [$leaf_driver getName]]} {
+      continue
     }
-  }
-  set feed $nearest
-  set leaf_driver [[$nearest getFirstOutput] getInst]
-  set leaf_input [$leaf_driver findITerm A]
-  if {[string match "BUF*" [[$leaf_driver getMaster] getName]] && $leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
-    set feed [$leaf_input getNet]
+    set leaf_input [$leaf_driver findITerm A]
+    set above [$leaf_input getNet]
+    set distance [rfc_driver_distance $above $iterm]
+    if {$feed eq "NULL" || $distance < $feed_distance} {
+      set feed $above
+      set feed_distance $distance
+    }
   }
   $iterm connect $feed
   lappend sram_feeds [list $inst_name $pin_name $feed]
-  puts [format "CTS: %s/%s fed from %s, above %s (%.1f um from its buffer)" $inst_name $pin_name \
-    [$feed getName] [$nearest getName] $nearest_distance]
+  puts [format "CTS: %s/%s fed from %s (%.1f um from its buffer)" $inst_name $pin_name [$feed getName] $feed_distance]
 }
 
 # The connections above change the database under the estimated parasitics,
@@ -62,6 +188,33 @@ set ::clock_tree_built 1
 source $::env(RFC_SDC)
 estimate_parasitics -placement
 
+# TREE BUFFER SIZE
+# A moved branch can still carry 13 leaf buffers over 30 um. Any tree buffer
+# whose net reaches 40 ps at SS here, about 50 ps at TT once routed, takes the
+# next size up, and the largest after that. Slews are read with the clocks
+# propagated and only after a full timing update, since a larger child slows
+# its parent's net.
+foreach size {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+  set resized 0
+  sta::worst_slack_cmd max
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match rfc_sram_clk_* $name]} {
+      continue
+    }
+    set slew 0
+    foreach pin [get_pins -quiet -of_objects [get_nets [[rfc_output_net $inst] getName]]] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > 40 && [[$inst getMaster] getName] ne $size} {
+      replace_cell $name $size
+      incr resized
+    }
+  }
+  estimate_parasitics -placement
+  puts "CTS: $resized tree buffers made $size"
+}
+
 # ROOT BALANCE
 # clk and lite_clk are timed together, and test_clk reaches both trees in
 # the test modes. Buffers after the root mux of the earlier tree bring its
@@ -85,7 +238,7 @@ set step 0
 while {$added < 20} {
   set gap [expr {$late_mean - $early_mean}]
   if {$step > 0} {
-    set count [expr {int(round($gap / $step))}]
+    set count [expr {int(floor($gap / $step))}]
   } else {
     set count [expr {$gap > $::env(RFC_ROOT_SKEW) ? 1 : 0}]
   }
@@ -105,6 +258,10 @@ while {$added < 20} {
     break
   }
 }
+
+# One BUFx12 more or less is 12 to 20 ps, and run fourth-pass ended 15.5 ps
+# apart. The remainder is taken up by the Vt of the root buffers.
+set early_mean [rfc_trim_roots $early $early_mean $late_mean slow]
 puts [format "CTS: %d root buffers on %s, mean arrivals %.1f ps apart" $added $early [expr {$late_mean - $early_mean}]]
 if {$added} {
   source $::env(RFC_SDC)

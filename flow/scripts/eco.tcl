@@ -27,6 +27,19 @@ set ::clock_tree_built 1
 source $::env(RFC_SDC)
 set_propagated_clock [all_clocks]
 
+# ROOT TRIM
+# Routing moves the two roots' mean arrivals apart again by a few ps. The
+# root buffers' Vt takes that up on the routed database, since the three
+# flavors share one layout and no wire changes.
+source $::env(FLOW_SCRIPTS)/clock.tcl
+set trimmed [expr {[llength [get_cells -quiet rfc_lite_clk_root*]] ? "lite_clk" : "clk"}]
+set other [expr {$trimmed eq "clk" ? "lite_clk" : "clk"}]
+set trimmed_mean [mean_clock_arrival $trimmed slow]
+set other_mean [mean_clock_arrival $other slow]
+puts [format "ECO: mean arrival %s %.1f ps, %s %.1f ps" $trimmed $trimmed_mean $other $other_mean]
+set trimmed_mean [rfc_trim_roots $trimmed $trimmed_mean $other_mean slow 0]
+puts [format "ECO: mean arrivals %.1f ps apart after the root trim" [expr {$other_mean - $trimmed_mean}]]
+
 report_tns
 report_worst_slack -max
 report_worst_slack -min
