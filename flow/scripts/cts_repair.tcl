@@ -77,7 +77,7 @@ proc rfc_leaf_parents {} {
       continue
     }
     set driver [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-    if {[regexp {^clkbuf_[0-9]+_[0-9]+_0_(.*)$} [$driver getName] -> tree]} {
+    if {[regexp {^clkbuf_[0-9]+_[0-9]+_(?:0|_f)_(.*)$} [$driver getName] -> tree]} {
       dict lappend leaf_trees $tree [list $inst $driver]
     }
   }
