@@ -70,6 +70,19 @@ own-checks:
 	python3 scripts/shift_ir.py --work $(CHECKS)/shift_ir --spef $(FINAL_ODB:.odb=.spef) $(FINAL_ODB) || failed=1; \
 	exit $$failed
 
+# IR REPORTS
+# The drop of both workloads from a finished sign-off run and the shift IR
+# check of the same database, written to runs/ under the run's name. The maps
+# need matplotlib, which the system python3 has from python3-matplotlib.
+IR_RUN ?=
+IR_SIGNOFF ?= build/signoff/full
+IR_SHIFT ?= $(CHECKS)/shift_ir
+IR_OUT ?= runs
+PLOT_PYTHON ?= /usr/bin/python3
+ir-reports:
+	@test -n "$(IR_RUN)" || { echo "ir-reports: name the run, make ir-reports IR_RUN=fourth-pass"; exit 1; }
+	$(PLOT_PYTHON) scripts/ir_report.py --run $(IR_RUN) --signoff $(IR_SIGNOFF) --shift $(IR_SHIFT) --out $(IR_OUT)
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh

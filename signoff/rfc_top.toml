@@ -110,6 +110,10 @@ built = "build/views/*.lib"
 committed = "handoff/*.lef"
 built = "build/views/*.lef"
 
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/views/*.sdc"
+
 # FAULTS
 # Memory faults planted at each macro's read port or address (tests/faults).
 # The bench's MBIST run must catch each: a stuck column in both macro kinds,
