@@ -123,3 +123,15 @@ something gives the diagnosis and the fix.
      - 66,722
      - 9,201
      - :doc:`fourth-pass`
+   * - closure
+     - 96a5de0
+     - clock tree to sign-off on fourth-pass's placement, then sign-off
+       again with the run's views committed
+     - +17.7 (SS, sign-off)
+     - 0
+     - +1.4 (func and test modes, FF); +10.2 (func, SS)
+     - 0
+     - 0
+     - 66,369
+     - 9,187
+     - :doc:`closure`
