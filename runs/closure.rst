@@ -392,7 +392,9 @@ on the same databases (``runs/closure-final.txt``).
      - 10.73% / 4.25%
 
 The IR reports of both workloads, with a drop map of each rail, are
-``runs/closure-ir-func.txt`` and ``runs/closure-ir-shift.txt``.
+``runs/closure-ir-func.txt`` and ``runs/closure-ir-shift.txt``. A third
+sign-off run with ``--release`` on the same databases also ended ``SIGNOFF
+PASS`` with 31 checks passed (``runs/closure-release.txt``).
 
 What failed or went unchecked
 =============================
@@ -406,5 +408,8 @@ What failed or went unchecked
 * The ECO's root trim had nothing to do in this run, so it was exercised only
   on a copy of the tree database (aimed 9 ps, reached 6.4 ps with one RVT
   root buffer).
+* The run is not one ``make signoff`` command: it copied fourth-pass's
+  placement and ran the later targets of ``make signoff`` in order, so
+  synthesis and placement were not rebuilt here.
 * The fill rows' gates differ by up to 37 ps in mean arrival (33 ps before).
   No limit applies between them.
