@@ -28,9 +28,10 @@ Clock trunk edges
 
 *Cause.* The tree builder places its H-tree branch points over the whole
 sink region of each group, and a point that falls on a macro is moved to the
-macro's nearer edge, whatever side its loads are on. In fourth-pass every
-last-level buffer of group 0's east half stood on the west edge of column A
-(x = 51 to 56 um), and ``clknet_4_4_0`` ran from there to leaves 45 to 60 um
+macro's nearer edge, whatever side its loads are on. In fourth-pass the
+four last-level buffers below ``clknet_2_1_0`` of group 0, whose leaves lie
+mostly east of pixel column A, all stood at or west of the column's west edge
+(x = 45 to 56 um, the edge at 53.4 um), and ``clknet_4_4_0`` ran from there to leaves 45 to 60 um
 east, across the macros. Setting the tree builder's options did not move
 them: with ``-no_obstruction_aware`` the worst such net still had 118 ps at
 SS, with 20 um clusters 154 ps, with ``-sink_clustering_levels 2`` nothing
