@@ -56,8 +56,15 @@ foreach clock {clk lite_clk} {
   lappend skew_moves {*}[rfc_port_skew_moves $clock slow $limit]
 }
 
-# A clean database passes through unchanged.
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_slack >= 0 && ![llength $skew_moves]} {
+# A clean database passes through unchanged. Hold counts as clean only with
+# the flow's margin (HOLD_SLACK_MARGIN) left: the SoC's flat timing can read
+# hold inside a block a few ps worse than the block alone. Run closure's
+# detailed routing took the margin that global route had left down to
+# +1.4 ps, and a test against 0 passed that database unchanged.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
+set hold_slack_ps [sta::time_sta_ui $hold_slack]
+puts [format "ECO: worst hold %.2f ps against a margin of %s ps" $hold_slack_ps $hold_margin]
+if {$setup_slack >= 0 && $hold_slack_ps >= $hold_margin && $slew_slack >= 0 && ![llength $skew_moves]} {
   puts "ECO: no violation, database unchanged"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
