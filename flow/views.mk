@@ -24,7 +24,7 @@ views: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_f
 		openroad -no_splash -exit -threads 4 flow/scripts/views.tcl > $(VIEWS)/$$mode-$$corner.log 2>&1 \
 		|| { tail -20 $(VIEWS)/$$mode-$$corner.log; exit 1; }; \
 	done; done
-	cd $(FLOW_ROOT) && tclsh flow/scripts/integration_sdc.tcl $(VIEWS) $(ECO_VARIANT) $(VIEW_MODES)
+	cd $(FLOW_ROOT) && tclsh flow/scripts/integration_sdc.tcl $(VIEWS) $(VIEW_MODES)
 	$(MAKE) check-views-sdc VIEWS=$(VIEWS)
 	ls -l $(VIEW_FILES)
 
