@@ -12,8 +12,8 @@ in *Vailima-RFC interface* and the design in *Vailima-RFC specification*. These
 notes give what the SoC needs to place, connect, time, power and test the
 block.
 
-Figures marked *closure* come from the views and reports of the final
-database of run closure and change with the layout. Every other figure
+Figures marked *release* come from the views and reports of the final
+database of run release (release 1.0) and change with the layout. Every other figure
 is fixed by the specification.
 
 Placement and pins
@@ -21,14 +21,14 @@ Placement and pins
 
 * Both instances are placed unrotated (R0), each with its west edge facing its
   motion-compensation unit.
-* The outline is 132.493 x 209.397 um (closure, the LEF's SIZE).
+* The outline is 132.493 x 209.397 um (release, the LEF's SIZE).
 * Each instance gets its own address window on the configuration bus. The
   block decodes 12 address bits.
 * The supply pins VDD and VSS are on M9 only.
 
 Signal pins stand on three edges, on the layers below. Positions are the pin
 centres along the edge from the lower left corner of the outline
-(closure).
+(release).
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ Clocks
 * Both functional clocks must run while either reset is asserted.
 
 Inside the block each clock reaches its registers after the insertion delays
-below (closure), taken as the mean arrival over all registers of the clock
+below (release), taken as the mean arrival over all registers of the clock
 with the clock ideal at the pin. A top-level clock tree that balances to the
 block's registers starts the block's clock pins that much earlier than its
 own sinks. The Liberty views carry the spread as min and max clock tree paths.
@@ -121,9 +121,9 @@ own sinks. The Liberty views carry the spread as min and max clock tree paths.
 ============  ======================  ===================  ===================
 Clock         Modes                   Mean insertion, SS   Mean insertion, FF
 ============  ======================  ===================  ===================
-``clk``       ``func``, ``mbist``     333 ps               203 ps
-``lite_clk``  ``func``, ``mbist``     340 ps               200 ps
-``test_clk``  ``shift``, ``capture``  377 ps               229 ps
+``clk``       ``func``, ``mbist``     334 ps               204 ps
+``lite_clk``  ``func``, ``mbist``     341 ps               200 ps
+``test_clk``  ``shift``, ``capture``  378 ps               229 ps
 ============  ======================  ===================  ===================
 
 Test clock mux
@@ -174,18 +174,18 @@ before the clock has reached the block's registers.
 A top level has no register-arrival reference, so the integration SDC states
 the same budgets against the clock at the block's pin, shifted by the mean
 insertion delays above. The insertion differs by corner, so each corner has
-its own file. The figures below are those of the closure SDC files.
+its own file. The figures below are those of the release SDC files.
 
 ======================================  ============  ======  =================  =================
 Ports                                   Clock         Corner  Input max / min    Output max / min
 ======================================  ============  ======  =================  =================
-west                                    ``clk``       SS      708 / 333 ps       42 / -333 ps
-west                                    ``clk``       FF      578 / 203 ps       172 / -203 ps
-north                                   ``clk``       SS      848 / 333 ps       182 / -333 ps
-north                                   ``clk``       FF      718 / 203 ps       312 / -203 ps
-south                                   ``lite_clk``  SS      1280 / 340 ps      600 / -340 ps
+west                                    ``clk``       SS      709 / 334 ps       41 / -334 ps
+west                                    ``clk``       FF      579 / 204 ps       171 / -204 ps
+north                                   ``clk``       SS      849 / 334 ps       181 / -334 ps
+north                                   ``clk``       FF      719 / 204 ps       311 / -204 ps
+south                                   ``lite_clk``  SS      1281 / 341 ps      599 / -341 ps
 south                                   ``lite_clk``  FF      1140 / 200 ps      740 / -200 ps
-every port, ``shift`` and ``capture``   ``test_clk``  SS      1317 / 377 ps      563 / -377 ps
+every port, ``shift`` and ``capture``   ``test_clk``  SS      1318 / 378 ps      562 / -378 ps
 every port, ``shift`` and ``capture``   ``test_clk``  FF      1169 / 229 ps      711 / -229 ps
 ======================================  ============  ======  =================  =================
 
@@ -270,7 +270,7 @@ The bumps form one array at 50 um pitch with VDD and VSS alternating as a
 checkerboard, centred on the die. Over the block it places 3 x 4 bumps, six per
 rail. Each bump has a 20 um pad that feeds the M9 straps of its own net under
 it at three points per strap. The SoC places each instance on its bump grid so
-that the pads fall at these centres (closure, from the die's lower left
+that the pads fall at these centres (release, from the die's lower left
 corner):
 
 =========  ==========  ==========  ===========
@@ -294,7 +294,7 @@ reads the sign-off run's power and IR outputs, and the shift report the
 project's own shift IR check on the same database. Both are static analyses at
 the typical corner (0.70 V), where the limit of 2.4% is 16.8 mV.
 
-.. list-table:: Static drop, closure
+.. list-table:: Static drop, release
    :header-rows: 1
 
    * - Workload
@@ -302,8 +302,8 @@ the typical corner (0.70 V), where the limit of 2.4% is 16.8 mV.
      - VDD
      - VSS
    * - functional peak (hits with back-to-back fills)
-     - 62.58 mW, of which 27.72 mW SRAMs (estimate)
-     - 9.26 mV, 1.32%
+     - 62.65 mW, of which 27.72 mW SRAMs (estimate)
+     - 9.25 mV, 1.32%
      - 9.07 mV, 1.30%
    * - scan shift, all four groups, random data
      - 2.56 mW, of which 0.64 mW SRAMs (estimate)
@@ -320,7 +320,7 @@ buses must stay inside the bands. Outside them M7 carries block signals and
 power straps, which the LEF gives as obstructions. Nothing of the top level
 routes over the block on M8 or M9.
 
-.. table:: M7 bands (closure)
+.. table:: M7 bands (release)
 
    ====  ===========  =========  ==========
    Band  x from (um)  x to (um)  Width (um)
@@ -365,7 +365,7 @@ gives:
 * ``groups``: the clock gates and flops of each group, and ``sequencer``: the
   four flops kept off the chains, which make the shift phases.
 
-In run closure the chains hold 611 or 612 flops (9,785 in all), each group has
+In run release the chains hold 611 or 612 flops (9,785 in all), each group has
 one lockup latch where a chain passes from the ``clk`` tree to the ``lite_clk``
 tree, and a load takes 2,448 edges (24.5 us at 100 MHz).
 
@@ -504,6 +504,13 @@ The SRAM macros have typical-only timing views, derated by 10% for their
 missing corners, so every arc through a pixel or tag bank rests on an
 estimate.
 
+Inside the block the worst hold slack is +7.6 ps, on a ``shift`` input path at
+FF, and +9.2 ps in ``func`` at FF (release). The ECO repairs hold to 10 ps
+because a top that times the block flat, from its netlist and SPEF, can read
+hold inside the block a few ps worse than the block's own sign-off does. Such
+a top should expect the block's internal hold margin to be of that size, not
+larger.
+
 Integration SDC
 ---------------
 
@@ -528,8 +535,8 @@ Estimates
 These figures rest on estimates and are not measured:
 
 * SRAM power: 3.0 mW per ``fakeram_256x64`` and 0.8 mW per ``fakeram_32x46``
-  at full rate, from the specification, so the functional power of 62.58 mW
-  (closure) and its IR drop are estimates. In ``shift`` the same figures
+  at full rate, from the specification, so the functional power of 62.65 mW
+  (release) and its IR drop are estimates. In ``shift`` the same figures
   are scaled by each macro's clock pulses.
 * SRAM timing: the macros' views are typical only and are derated by 10%, so
   every path through a macro, in the Liberty views and in the block's own

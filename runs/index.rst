@@ -135,3 +135,15 @@ something gives the diagnosis and the fix.
      - 66,369
      - 9,187
      - :doc:`closure`
+   * - release
+     - 96a5de0
+     - one ``make signoff`` from a clean checkout of 75e5105, synthesis to
+       the own checks; ECO repairs hold to 10 ps; release 1.0
+     - +18.3 (SS, sign-off)
+     - 0
+     - +7.6 (test modes, FF); +9.2 (func, FF); +14.9 (func, SS)
+     - 0
+     - 0
+     - 66,657
+     - 9,208
+     - :doc:`release`

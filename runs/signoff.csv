@@ -7,16 +7,16 @@ rfc_top,bench_hit_windows_per_kcycle,1000
 rfc_top,bench_mbist_cycles,2574
 rfc_top,bench_power_window_end_ns,2912
 rfc_top,bench_power_window_start_ns,1974
-rfc_top,cell_area_um2,9186.58
+rfc_top,cell_area_um2,9207.82
 rfc_top,core_area_um2,26260.1
 rfc_top,die_area_um2,27743.6
 rfc_top,excepted_endpoints,44
 rfc_top,exceptions,18
-rfc_top,hold_slack_ns,0.001375
+rfc_top,hold_slack_ns,0.007588
 rfc_top,max_delays_ns,2.814
 rfc_top,period_ns,0.938
-rfc_top,power_mw,62.5809
-rfc_top,setup_slack_ns,0.017675
+rfc_top,power_mw,62.6531
+rfc_top,setup_slack_ns,0.018266
 rfc_top,synth_cells,60804
 rfc_top,timed_endpoints,83022
-rfc_top,wire_length_um,450201
+rfc_top,wire_length_um,450373
