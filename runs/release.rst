@@ -172,7 +172,12 @@ their write dates; the Verilog netlist and every committed view are equal.
 
 ``signoff run signoff/rfc_top.toml --release`` on the run's databases then
 ended ``SIGNOFF PASS`` with 31 checks passed, frozen, antenna and levels
-not applicable (``runs/release-release.txt``).
+not applicable (``runs/release-release.txt``). Because ``make signoff``
+records its figures rather than comparing them, one more sign-off run on
+the same databases, without ``--record`` and with ``runs/signoff.csv`` as
+committed at 75e5105 (run closure's figures), checked the release's figures
+against that file: ``record`` passed 23 of 23 items and the run ended
+``SIGNOFF PASS`` with 31 checks passed (``runs/release-record.txt``).
 
 Worst paths of every mode and corner are in ``runs/release-paths.txt`` and
 the IR reports of both workloads in ``runs/release-ir-func.txt`` and
