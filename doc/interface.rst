@@ -53,12 +53,26 @@ AXI4 bursts
   ``m_axi_arlen`` = 3, ``m_axi_arsize`` = 4 (16 bytes), ``m_axi_arburst`` = 1.
   A burst never crosses a 4 KB boundary.
 * The port has a single ID, so beats return in AR order.
-* Beat r carries tile row r. ``m_axi_rdata[63:0]`` holds columns 0 to 7 and
-  ``m_axi_rdata[127:64]`` columns 8 to 15, column c in byte c of the beat.
-* ``m_axi_rlast`` frames the line. The beats before it are tile rows 0, 1 and 2
-  in order, and the beat with ``m_axi_rlast`` is row 3 and completes the line.
-  The fabric must raise ``m_axi_rlast`` on the fourth beat and on no other, as
-  AXI4 requires for ``m_axi_arlen`` = 3. The block does not check it.
+* The four beats of a burst carry tile rows 0 to 3 in order.
+  ``m_axi_rdata[63:0]`` holds columns 0 to 7 and ``m_axi_rdata[127:64]``
+  columns 8 to 15, column c in byte c of the beat.
+* From release 1.1 the line is framed by its beat count. The block counts the
+  beats that it accepts, and every fourth beat completes a line whatever
+  ``m_axi_rlast`` says. The fabric must return exactly four beats per burst,
+  as AXI4 requires for ``m_axi_arlen`` = 3.
+* ``m_axi_rlast`` is only checked. A burst is misframed when ``m_axi_rlast`` is
+  1 on its first, second or third beat, or 0 on its fourth. Each such beat sets
+  STATUS bit 3 on the first ``lite_clk`` edge after the ``clk`` edge that
+  accepts it. The line still completes on the fourth beat, its windows return
+  in order with the data received, and later lines are not affected.
+* A burst of another length breaks AXI4. If its ``m_axi_rlast`` is on its last
+  beat, it sets STATUS bit 3, but it shifts the count, and with it every later
+  line, until ``rst_n``.
+* Release 1.0 frames the line by ``m_axi_rlast`` without a check, and its
+  STATUS bit 3 reads 0. A misplaced ``m_axi_rlast`` then corrupts the lines of
+  its own burst and the next, and on a first beat it also overwrites the
+  previous burst's line. A missing or extra ``m_axi_rlast`` moves every later
+  line into the slot of another burst.
 * ``m_axi_rready`` is 1 whenever the ``clk`` domain is out of reset, so the
   block never holds off a beat.
 * At most 16 tiles are outstanding (AR sent or waiting to be sent, data not yet
@@ -468,10 +482,11 @@ so a byte lane without its strobe keeps its value. ``n`` is the reference index,
      - STATUS
      - RO, W1C
      - [0] AXI read error, sticky, write 1 to clear. [1] ``clk`` domain in
-       reset. [2] idle, no accepted request without its window. [8] MBIST done.
-       [9] MBIST fail. Other bits read 0.
-     - [0] 0 after ``lite_rst_n``, kept over ``rst_n`` alone. [1] follows the
-       reset. [2] 1 after ``rst_n``. [9:8] 0 after ``rst_n``.
+       reset. [2] idle, no accepted request without its window. [3] burst
+       framing error, sticky, write 1 to clear. [8] MBIST done. [9] MBIST
+       fail. Other bits read 0.
+     - [0] and [3] 0 after ``lite_rst_n``, kept over ``rst_n`` alone. [1]
+       follows the reset. [2] 1 after ``rst_n``. [9:8] 0 after ``rst_n``.
    * - 0x008
      - INVALIDATE
      - WO
@@ -520,7 +535,7 @@ so a byte lane without its strobe keeps its value. ``n`` is the reference index,
 * In the mask of an INVALIDATE write, bits of byte lanes without their strobe
   count as 0.
 * Writes to ID and MBIST_FAIL are ignored with OKAY. Writes to the STATUS bits
-  other than bit 0 are ignored.
+  other than bits 0 and 3 are ignored.
 * Unmapped addresses (anything outside 0x000 to 0x00F and 0x100 to 0x1FF)
   read 0 with SLVERR. Writes to them are ignored with SLVERR.
 * Mapped addresses respond OKAY.
@@ -591,18 +606,31 @@ resource, or states that their order is free.
      - The line completes with the data received, and its windows return in
        order. STATUS bit 0 is set and stays set until written with 1. The line
        stays valid, so software invalidates the reference to fetch it again.
+   * - A burst with ``m_axi_rlast`` on a beat other than the fourth, or without
+       it on the fourth
+     - The fourth beat completes the line, and its windows return in order
+       with the data received. Later lines are not affected. STATUS bit 3 is
+       set and stays set until written with 1, and bit 0 is set only by a
+       response that is not OKAY.
+   * - An error response or a misframed burst reaches STATUS on the
+       ``lite_clk`` edge that applies a write of 1 to its bit
+     - The bit stays 1, because setting takes priority over the clear. A STATUS
+       write applies on the edge that raises ``s_axil_bvalid``, and only errors
+       that reached STATUS on earlier edges are cleared.
    * - ``rst_n`` alone, with traffic in flight
      - Requests without their windows are lost, and every line becomes
        invalid. ``req_ready``, ``win_valid``, ``m_axi_arvalid`` and
        ``m_axi_rready`` are 0 from the cycle ``rst_n`` falls. The AXI4-Lite
        slave stays live, STATUS bit 1 reads 1, and a write applies at once
        and is answered. A drain in progress completes. The REF registers and
-       STATUS bit 0 keep their values. The AXI4 fabric is reset with ``rst_n``.
+       STATUS bits 0 and 3 keep their values. The AXI4 fabric is reset with
+       ``rst_n``, the beats of a burst cut short are dropped, and the beat count
+       starts again with the first beat after release.
    * - ``lite_rst_n`` alone, with traffic in flight
      - Requests and fills carry on with the pictures already set. The AXI4-Lite
        channels refuse and offer nothing, and a transfer in flight is dropped.
        A write without its B is either applied in full or not at all. The
-       REF registers keep their values, and STATUS bit 0 is cleared.
+       REF registers keep their values, and STATUS bits 0 and 3 are cleared.
    * - Both resets together
      - The block is idle after release with every line invalid. The REF
        registers keep their values.

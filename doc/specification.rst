@@ -99,7 +99,10 @@ Stagger
 -------
 
 The package and the tester limit the current of a shift edge, so at most a
-quarter of the flops may switch on one ``test_clk`` edge.
+quarter of the flops may switch on one ``test_clk`` edge. The limit is applied
+to the chain flops, of which each group holds at most a quarter rounded up,
+and the four sequencer flops, which are clocked on every ``test_clk`` edge, are
+counted apart.
 
 * Four non-scan flops form a one-hot ring on the ungated ``test_clk``. The
   ring is held in its start state while ``scan_en`` is 0 and rotates on every
@@ -291,8 +294,8 @@ Units and pipeline
      - fill requests in lookup order, tile address, AR issue, return order
      - 16 entries, six-stage address pipeline and AR skid register, in flops
    * - ``rfc_fill``
-     - R channel, line assembly from four 16-byte beats, line write into all
-       eight pixel banks
+     - R channel, line assembly from four 16-byte beats framed by count,
+       ``m_axi_rlast`` check, line write into all eight pixel banks
      - 128-bit beat register, three gated 128-bit row registers
    * - ``rfc_pixel_store``
      - eight pixel banks, arbitration between read and fill write
@@ -467,16 +470,41 @@ Head and fills
   lines and counts as done. That fill also takes the banks in that cycle, so
   the head issues in the next cycle at the earliest.
 * A fill writes all eight banks in one cycle and takes priority over reads.
-* ``rfc_fill`` keeps ``m_axi_rready`` high and stores every beat in its beat
-  register on entry. Beats without ``m_axi_rlast`` go to three gated row
-  registers, rows 0 to 2 in order. The beat with ``m_axi_rlast`` is row 3 and
-  is written in the next cycle straight from the beat register, together with
-  the three rows, into the line slot of the oldest burst in the miss queue. A
-  burst that follows at once overwrites row 0 only after that write, so no
-  second line buffer is needed.
 * Fills return in AR order on the single AXI ID. A fill whose response is not
   OKAY on any beat still completes its line with the data received and sets a
   sticky status bit.
+
+Fill framing
+------------
+
+Every burst has four beats (``m_axi_arlen`` = 3), so ``rfc_fill`` frames each
+line by its beat count and only checks ``m_axi_rlast``.
+
+* ``rfc_fill`` keeps ``m_axi_rready`` high and stores every beat in its beat
+  register on entry. ``beat_row`` is the row of the beat in that register.
+  The beat being accepted takes ``row_next``, which is 0 after a fourth beat,
+  ``beat_row`` + 1 after an earlier one, and ``beat_row`` itself while the
+  register holds no beat. ``beat_row`` loads ``row_next`` with every beat.
+* The accepting edge sets ``beat_last`` when ``row_next`` is 3. Rows 0 to 2
+  go to three gated row registers. Row 3 is written in the next cycle straight
+  from the beat register, together with the three rows, into the line slot of
+  the oldest burst in the miss queue. A burst that follows at once overwrites
+  row 0 only after that write, so no second line buffer is needed.
+* ``framing_error`` is 1 in the cycle that accepts a beat whose
+  ``m_axi_rlast`` disagrees with its row, that is, 1 on rows 0 to 2 or 0 on
+  row 3. The line is written as usual.
+* ``rfc_config`` takes this pulse the way it takes the fill error for STATUS
+  bit 0. Two ``clk`` registers (``framing_delay``, ``framing_level``) stretch
+  it over two ``clk`` cycles, so a ``lite_clk`` edge always samples it, and the
+  sticky ``lite_clk`` register ``status_framing`` holds it as STATUS bit 3
+  until a write of 1 to that bit. A set wins over a clear on the same edge.
+  The two ``clk`` registers are reset with the ``clk`` domain and
+  ``status_framing`` by ``lite_rst_n`` only, so the bit is kept over ``rst_n``
+  alone.
+* ``beat_last`` stays a register, and the line write, return pop, row
+  registers, slot and fill error behind it are unchanged. The count changes
+  only the input of ``beat_last``, so the line write and its wide fan-out keep
+  their timing.
 
 Configuration drain
 -------------------
@@ -526,8 +554,8 @@ Scan
 
 * Every flop except the four sequencer flops is on one of 16 chains, equal in
   length within one flop. Chains 4g to 4g+3 form group g.
-* Each group holds a quarter of the flops, equal within one flop, spread
-  evenly over the die. No chain crosses a group.
+* The groups are equal within one flop and spread evenly over the die. No
+  chain crosses a group.
 * A chain that passes from the ``clk`` tree to the ``lite_clk`` tree gets a
   lockup latch at the crossing.
 * ASAP7 scan flops give only QN, so each chain inverts data at some stages.
@@ -867,3 +895,19 @@ workload run sustains hits, which must give 1000 windows per 1000 cycles and a
 hit latency of at most 9, and then hits with back-to-back fills, which give the
 activity for power analysis. The other runs, the scripts and the runs that
 cover each review fault are listed in *Vailima-RFC design review*.
+
+Releases
+========
+
+Release 1.0 framed each fill line by ``m_axi_rlast`` and trusted it, so an
+``m_axi_rlast`` on the wrong beat, or a missing one, wrote wrong lines and
+could move later lines into the slots of other bursts. Release 1.1 frames the
+line by beat count and reports a misframed burst in STATUS bit 3 (section Fill
+framing). The ports are unchanged.
+
+Release 1.1 is built as a functional ECO on release 1.0's routed database, so
+the pins, placement and clock trees of release 1.0 stay except for the cells
+that the ECO adds, removes or moves. The input cones of ``beat_last`` and of
+STATUS read data bit 3 are replaced, and the three new flops
+(``framing_delay``, ``framing_level`` and ``status_framing``) go on chains in
+groups 1, 2 and 3. Every group then holds 2,447 chain flops, 9,788 in all.

@@ -13,6 +13,7 @@ from reset_xsim import ROOT, compile_and_run, declarations, instance, kit_models
 TEST_PERIOD_NS = 10.0
 CAPTURE_EDGES = 2
 MINIMUM_SHIFTS = 32
+SEQUENCER_FLOPS = 4
 SEQUENTIAL_DELAY_NS = 0.01
 FLOP = re.compile(r"^S?DFF?(H|L)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
@@ -183,7 +184,9 @@ def judge(output, chains, sequence, sequencer, group_flops, data, scan_flops):
         return 1
 
     # Clocked flops per edge
-    limit = scan_flops / 4 + 1
+    # The sequencer flops clock on every edge and are counted apart, so the
+    # limit is a quarter of the chain flops alone, rounded up.
+    limit = (scan_flops + 3) // 4
     by_group = {}
     for _, edge, clocked, _, _ in samples:
         group = sequence[int(edge) % len(sequence)]
@@ -200,14 +203,14 @@ def judge(output, chains, sequence, sequencer, group_flops, data, scan_flops):
         else:
             print(f"PASS {detail}" + (f", as described" if stated is not None else ""))
     sequencer_counts = sorted({int(sample[3]) for sample in samples})
-    print(f"     sequencer ({len(sequencer)} flops, not counted): {', '.join(map(str, sequencer_counts))} per edge")
+    print(f"     sequencer ({len(sequencer)} flops, counted apart): {', '.join(map(str, sequencer_counts))} per edge")
+    rule = f"a quarter of {scan_flops} chain flops rounded up, the {len(sequencer)} sequencer flops counted apart"
     if over:
-        print(f"FAIL {len(over)} edges clock more than a quarter of {scan_flops} scan flops plus one ({limit:.2f}), "
+        print(f"FAIL {len(over)} edges clock more than {limit} flops ({rule}), "
               f"first at edge {over[0][1]}, worst {worst}")
         failures += 1
     else:
-        print(f"PASS at most {worst} flops on one edge, limit {limit:.2f} "
-              f"(a quarter of {scan_flops} scan flops plus one)")
+        print(f"PASS at most {worst} flops on one edge, limit {limit} ({rule})")
 
     # Data through each chain
     for position, chain in enumerate(chains):
@@ -262,6 +265,12 @@ def main():
                   f"inversion {chain['inversion']}")
             failures += 1
     chain_cells = {name for chain in chains for name in chain["flops"]}
+    on_chains = sorted(chain_cells & set(sequencer))
+    if len(set(sequencer)) != SEQUENCER_FLOPS or on_chains:
+        print(f"FAIL sequencer: {len(set(sequencer))} flops named, {SEQUENCER_FLOPS} expected, "
+              f"{len(on_chains)} of them on a chain")
+        failures += 1
+    chain_cells -= set(sequencer)
     scan_flops = len(chain_cells)
 
     netlist_flops = flops(arguments.netlist, arguments.top)
@@ -288,8 +297,8 @@ def main():
         print(f"FAIL simulation did not finish, see {log}")
         return 1
 
-    off_chain = len(netlist_flops) - scan_flops - len(sequencer)
-    print(f"netlist {arguments.netlist}, {len(chains)} chains, {scan_flops} scan flops, {len(sequencer)} in the "
+    off_chain = len(set(netlist_flops) - chain_cells - set(sequencer))
+    print(f"netlist {arguments.netlist}, {len(chains)} chains, {scan_flops} chain flops, {len(sequencer)} in the "
           f"sequencer, {off_chain} others, sequence {sequence}, {shifts} shifts per group, seed {arguments.seed}")
     failures += judge(output, chains, sequence, sequencer, group_flops, data, scan_flops)
     print(f"scan_shift_sim: {'FAIL' if failures else 'PASS'}, {failures} failures ({time.time() - started:.0f} s)")
