@@ -204,6 +204,162 @@ A second review of the fixed plan found three more cases.
          the miss queue's sent count is the worst ``func`` path, +3.1 ps);
          the routed timing run is coming with the first full pass
 
+Release 1.1 review
+==================
+
+Release 1.1 frames each fill line by its beat count and reports a misplaced
+``m_axi_rlast`` in STATUS bit 3, as a functional ECO on release 1.0's routed
+database. Its plan was reviewed twice before the ECO script was written. The
+first review found E1 to E5. A second, independent review of the plan, the
+draft RTL patch and the released design found F1 to F6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Both releases share one hand-off folder and one chain file. Once the
+       ECO adds flops, CI's scan-description step and the own checks compare
+       one release's chain file with the other's flops, and release 1.0's
+       ``rebuilt`` rows compare against whichever views were built last.
+     - high
+     - The ECO writes its own chain file and views into ``handoff/1.1/``,
+       with its own ``rebuilt`` rows. Release 1.0's files and rows stay.
+     - * CI, scan-description step (release 1.0)
+       * ``make signoff``, both configurations, each own check with its own
+         chain file
+   * - E2
+     - ``[frozen]`` placement counts a removed or resized start cell, and
+       framing by count leaves the gates that fed ``m_axi_rlast`` into the
+       line framing register dead.
+     - high
+     - The ECO sweeps dead gates. ``except`` names every added, removed,
+       resized or moved start cell with its reason, and a ``cells_removed``
+       goal bounds the sweep.
+     - ``frozen`` and ``goals`` of the ECO configuration
+   * - E3
+     - Rerouting only the changed nets stops with DRT-1231 on neighbours'
+       pins once the new cells are legalized beside them.
+     - high
+     - The nets of the cells beside each new cell are routed again too, and
+       the bound on rerouted nets follows that rule with a margin.
+     - ``frozen`` figure ``nets_rerouted`` against its goal
+   * - E4
+     - The bench already has twelve runs, the most that sign-off takes.
+     - medium
+     - The new cases go inside ``test=axi_error``, and the bench time is
+       measured again.
+     - ``design`` and ``bench`` of the ECO configuration
+   * - E5
+     - On release 1.0 bit 3 always reads 0, so every new case fails at its
+       first bit 3 check and shows nothing about framing. A late
+       ``m_axi_rlast`` is the same waveform as a missing one followed by an
+       early one.
+     - medium
+     - The failure on release 1.0 is shown with the bit 3 checks off
+       (``+no_framing_status=1``), and the cases put ``m_axi_rlast`` early on
+       beats 1, 2 and 3 and leave it off beat 4.
+     - ``runs/framing-fail-on-1.0.txt``
+   * - F1
+     - The plan changed no document, so a bench written from *Vailima-RFC
+       interface* expects writes to bit 3 to be ignored and the bit to read 0,
+       and fails on a correct release 1.1.
+     - medium
+     - The interface gives the STATUS row, the write-1-to-clear rule, the
+       AXI4 bursts rules, and rows for a misframed burst, a set and a clear
+       on one edge, and bit 3 under each reset. The specification's fill
+       section gives the framing.
+     - ``test=axi_error``, written from the interface
+   * - F2
+     - The two framing flops take ``m_axi_rlast`` within the north pins' input
+       budget. Placed at their module or between their pins, the path crosses
+       about 210 um, and they join the port-register skew check.
+     - medium
+     - The ECO places them beside the fill unit's input registers, clocks
+       them from the nearest leaf of their group, and runs release 1.0's
+       port-skew step on the new flops.
+     - ``slack`` and ``clocks`` (port skew) of the ECO configuration
+   * - F3
+     - A hold repair only below the start database's own worst hands over new
+       paths with less hold than release 1.0 left.
+     - medium
+     - Hold is repaired at the register and latch inputs of new paths alone,
+       with buffers at the load pin, to the flow's 10 ps margin plus the
+       2.4 ps that routing took in release 1.0's hold ECO. The start
+       database's endpoints are left alone.
+     - ``slack`` of the ECO configuration, figure ``hold_slack_ns``
+   * - F4
+     - The planned cases leave bit 3's reset, clear and sampling open: a bit
+       cleared by ``rst_n`` alone, a clear decoded from ``w_data[0]``, or a
+       pulse that is not stretched all pass them.
+     - medium
+     - Cases 5 to 8 of ``test=axi_error`` (below), and five planted faults
+       in the ECO configuration: framing by ``m_axi_rlast``, no stretch, bit 3
+       reset by the ``clk`` reset, the clear decoded from ``w_data[0]``, and
+       no check of a missing ``m_axi_rlast``.
+     - * ``test=axi_error``, cases 5 to 8
+       * ``faults`` of the ECO configuration
+   * - F5
+     - A fabric that also drops or repeats a beat shifts every later line in
+       release 1.1, where release 1.0 re-framed at the next ``m_axi_rlast``.
+     - low
+     - The interface states that framing assumes exactly four beats, that bit
+       3 reports such a burst when its ``m_axi_rlast`` is on its last beat,
+       and that only ``rst_n`` recovers.
+     - documentation only
+   * - F6
+     - Chain lengths of 611 becoming 612 change the inversion parity, a new
+       lockup latch needs the ``[[allow]]`` name pattern, and the ECO
+       configuration needs release 1.0's clock relation, crossings, scan and
+       fault rows, with the faults aimed at the patched copy.
+     - low
+     - ``eco/chains.py`` writes the chain file from release 1.0's, with
+       lengths, parities and the balance checked. The latch is named
+       ``scan_chain_N_lockup_0``. The configuration copies those rows.
+     - chain shift simulation and scan structure check on the ECO database
+
+The release 1.1 cases of ``test=axi_error`` follow its error-response part.
+The memory model misframes one burst of a cold row of tiles in each, and the
+scoreboard checks every window of that row, of a later row and of the same
+lines again as hits against the bench's own model. A monitor at the ports
+counts the misframed beats, so each case also checks that exactly the
+intended beat was misframed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - 1 to 4
+     - ``m_axi_rlast`` early on beat 1, early on beat 3 (with beat gaps and a
+       slow AR channel), missing on beat 4, and early on beat 2 after a line
+       whose rows 1 and 2 differ from the target's, so that stale rows show.
+       STATUS reads 0x8 after each, a write of 1 to bit 0 leaves bit 3 set,
+       and a write of 1 to bit 3 clears it.
+   * - 5
+     - Bits 0 and 3 together: writes of 0x0 and 0x1 leave bit 3 set, 0x8
+       clears it and leaves bit 0.
+   * - 6
+     - A single-pulse framing error accepted once between ``lite_clk`` edges
+       and once on a ``lite_clk`` edge: bit 3 is set both times.
+   * - 7
+     - A framing error reaching STATUS before, on, and after the edge that
+       applies a write of 0x8, over eight offsets: bit 3 reads 0 only when
+       the error came first, and the case fails unless all three orders occur.
+   * - 8
+     - Bit 3 kept over ``rst_n`` alone and cleared by ``lite_rst_n`` alone; a
+       misframed first burst after ``rst_n``; one five-beat burst, which sets
+       bit 3, then ``rst_n`` and 24 lines checked after it.
+
+With ``+no_framing_status=1`` the bench skips the bit 3 checks alone. On
+release 1.0's RTL, cases 1 to 4 then fail at their first window of the
+misframed line (``runs/framing-fail-on-1.0.txt``), and pass on release 1.1's.
+
 Hazard counts
 =============
 
@@ -304,7 +460,9 @@ The remaining bench runs cover normal function rather than a review fault.
    * - ``test=backpressure,seed=2``
      - random gaps and ready patterns on every port, AW and W in random order
    * - ``test=axi_error``
-     - error responses on fills, STATUS bit 0 set, kept and cleared
+     - error responses on fills, STATUS bit 0 set, kept and cleared; from
+       release 1.1 also the misframed bursts and STATUS bit 3 (section
+       Release 1.1 review)
    * - ``test=mbist``
      - a passing MBIST run through ``mbist_done``, ``mbist_fail``, MBIST_FAIL
        and STATUS, no request accepted meanwhile, then traffic after reset.
