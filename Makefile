@@ -11,7 +11,7 @@ all: place
 
 # GENERATED TEST INPUTS
 vectors:
-	$(PYTHON) model/rfc_model.py --write tests/cases
+	$(PYTHON) model/rfc_model.py --write --directory tests/cases
 
 # FUNCTION
 # The sign-off bench keeps to the ports, so the hazard counts come from a
@@ -39,24 +39,35 @@ faults:
 # PHYSICAL FLOW
 include flow/flow.mk
 include flow/views.mk
+include eco/framing.mk
 
 # SIGN-OFF
-# Every stage is built again, synthesis to the ECO, before the sign-off
-# command and the project's own checks run. Both run, and either one failing
+# Every stage is built again, synthesis to the hold ECO (release 1.0), then
+# the framing ECO on that database (release 1.1). The sign-off command and
+# the project's own checks run on both final databases, each with its own
+# configuration and chain description. Every one runs, and any one failing
 # fails the target.
 signoff:
 	$(MAKE) flow-clean FLOW_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) eco macro-libs views
+	$(MAKE) eco macro-libs views framing-eco framing-views
+	failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
-		--record --out build/signoff/full; verdict=$$?; $(MAKE) own-checks && exit $$verdict
+		--record --out build/signoff/full || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	$(SIGNOFF) run $(FRAMING_CONFIG) -j $(THREADS) -D release=$(ECO_RESULTS)/6_final -D synth=$(FRAMING_SYNTH) \
+		-D final=$(FRAMING_RESULTS)/6_final --record --out build/signoff/framing || failed=1; \
+	$(MAKE) own-checks FINAL_ODB=$(FRAMING_RESULTS)/6_final.odb CHAINS=$(FRAMING_RESULTS)/scan_chains.json \
+		CHECKS=build/checks-framing || failed=1; \
+	exit $$failed
 
 # PROJECT CHECKS
 # The project's own scripts for what the sign-off command does not measure,
 # on the final database and a netlist written from it. Every check runs, and
 # the target fails if any of them failed.
 FINAL_ODB ?= $(ECO_RESULTS)/6_final.odb
-CHECKS = build/checks
+CHAINS ?= $(FLOW_RESULTS)/scan_chains.json
+CHECKS ?= build/checks
 own-checks:
 	mkdir -p $(CHECKS)
 	echo 'read_db $(FINAL_ODB)' > $(CHECKS)/write_netlist.tcl
@@ -64,8 +75,8 @@ own-checks:
 	openroad -exit $(CHECKS)/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
 	failed=0; \
 	python3 scripts/reset_xsim.py --work $(CHECKS)/reset $(CHECKS)/final.v || failed=1; \
-	python3 scripts/scan_shift_sim.py --work $(CHECKS)/shift $(FLOW_RESULTS)/scan_chains.json $(CHECKS)/final.v || failed=1; \
-	python3 scripts/check_scan.py --chains $(FLOW_RESULTS)/scan_chains.json --placed $(FINAL_ODB) || failed=1; \
+	python3 scripts/scan_shift_sim.py --work $(CHECKS)/shift $(CHAINS) $(CHECKS)/final.v || failed=1; \
+	python3 scripts/check_scan.py --chains $(CHAINS) --placed $(FINAL_ODB) || failed=1; \
 	python3 scripts/cell_mix.py $(FINAL_ODB) || failed=1; \
 	python3 scripts/shift_ir.py --work $(CHECKS)/shift_ir --spef $(FINAL_ODB:.odb=.spef) $(FINAL_ODB) || failed=1; \
 	exit $$failed
