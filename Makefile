@@ -56,7 +56,7 @@ signoff:
 		--record --out build/signoff/full || failed=1; \
 	$(MAKE) own-checks || failed=1; \
 	$(SIGNOFF) run $(FRAMING_CONFIG) -j $(THREADS) -D release=$(ECO_RESULTS)/6_final -D synth=$(FRAMING_SYNTH) \
-		-D final=$(FRAMING_RESULTS)/6_final --record --out build/signoff/framing || failed=1; \
+		-D framing=$(FRAMING_RESULTS) --record --out build/signoff/framing || failed=1; \
 	$(MAKE) own-checks FINAL_ODB=$(FRAMING_RESULTS)/6_final.odb CHAINS=$(FRAMING_RESULTS)/scan_chains.json \
 		CHECKS=build/checks-framing || failed=1; \
 	exit $$failed

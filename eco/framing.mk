@@ -10,7 +10,7 @@ FRAMING_SYNTH = $(FLOW_WORK)/results/asap7/rfc_top/$(FRAMING_SYNTH_VARIANT)
 FRAMING_RESULTS = $(FLOW_WORK)/results/asap7/rfc_top/$(FRAMING_VARIANT)
 FRAMING_CONFIG = signoff/rfc_top_framing.toml
 
-.PHONY: framing-src framing-synth framing-eco framing-views framing-views-commit framing-faults
+.PHONY: framing-src framing-bench framing-synth framing-eco framing-views framing-views-commit framing-faults
 
 # The copy's design.json names the copy's files, relative to the project root.
 framing-src:
@@ -25,6 +25,10 @@ framing-src:
 		d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
 		d["model"] = sys.argv[1] + "/" + d["model"]; \
 		print(json.dumps(d, indent=2))' $(FRAMING_SRC) > $(FRAMING_SRC)/design.json
+
+# Function checks of the patched copy, as CI runs them for release 1.1
+framing-bench: framing-src
+	$(SIGNOFF) run $(FRAMING_CONFIG) --only lock,design,bench --out build/signoff/framing-bench
 
 # Synthesis of the patched RTL at release 1.0's settings
 framing-synth: framing-src

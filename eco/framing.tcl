@@ -163,6 +163,19 @@ foreach entry $eco_registers {
   lappend added_cells $flop
 }
 
+# Every input port meets its input buffer alone, so new logic takes the
+# buffer's output.
+proc rfc_port_signal {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
 proc rfc_connect {iterm reference} {
   global register_qn leaf_pins
   switch -- [lindex $reference 0] {
@@ -186,7 +199,7 @@ proc rfc_connect {iterm reference} {
       if {$bterm eq "NULL"} {
         error "Framing: port [lindex $reference 1] is not in the database"
       }
-      lappend leaf_pins [list $iterm [$bterm getNet]]
+      lappend leaf_pins [list $iterm [rfc_port_signal [$bterm getNet]]]
     }
     default {
       error "Framing: no rule for the cone input $reference"
@@ -224,7 +237,15 @@ foreach entry $eco_registers {
 
 # DEAD GATES
 # A gate whose output no longer reaches a pin or a port is removed, and so on
-# up its inputs. Registers and macros are never removed.
+# up its inputs. Registers, macros and the ports' input buffers are never
+# removed: a first run of this ECO removed m_axi_rlast's, and sign-off's
+# electrical check then found the pin meeting logic directly.
+proc rfc_port_buffer {inst} {
+  set input [$inst findITerm A]
+  return [expr {[string match BUF* [[$inst getMaster] getName]] && $input ne "NULL"
+    && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]] > 0}]
+}
+
 set removed_cells {}
 set pending $old_nets
 while {[llength $pending] > 0} {
@@ -246,7 +267,7 @@ while {[llength $pending] > 0} {
   }
   foreach driver $drivers {
     set master [$driver getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {[$master isSequential] || [$master isBlock] || [rfc_port_buffer $driver]} {
       continue
     }
     foreach iterm [$driver getITerms] {
@@ -638,6 +659,52 @@ foreach clock {clk lite_clk} {
 rfc_apply_moves $skew_moves
 puts "Framing: [llength $skew_moves] port registers moved to another leaf"
 
+# Signal nets of the cells beside the given ones, in the same row and the
+# rows above and below, within 1 um
+proc rfc_neighbour_nets {cells} {
+  global block
+  set site_bins [dict create]
+  set bin_width 2000
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+      dict lappend site_bins [list [$box yMin] $bin] $inst
+    }
+  }
+  set margin 1000
+  set row_height 270
+  set nets [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set row [expr {[$box yMin] / $row_height * $row_height}]
+    foreach row_y [list [expr {$row - $row_height}] $row [expr {$row + $row_height}]] {
+      for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
+        if {![dict exists $site_bins [list $row_y $bin]]} {
+          continue
+        }
+        foreach other [dict get $site_bins [list $row_y $bin]] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # TIMING OF THE NEW PATHS
 # New and changed nets have no extraction yet, so each gets the wire
 # capacitance of its half perimeter at 0.2 fF/um ahead of repair.
@@ -758,6 +825,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# HOLD ON TOUCHED PATHS
+# The ECO takes a little hold from paths that it touches: release 1.0's hold
+# ECO lost up to 2.4 ps in rerouting, and a first run of this ECO took
+# 0.9 ps from the start database's worst endpoint (u_config.w_data[2]). Its
+# leaf clock net had gained the new lite_clk flop, which delayed its capture
+# edge by 0.6 ps, and one of its nets was routed again. Register inputs on
+# the nets of the cells beside the new ones, and every register input clocked
+# by a leaf net that gained a sink, with less hold than the start database's
+# worst plus 2.4 ps, get a buffer at the pin first.
+set guard [expr {$start_hold + 2.4}]
+set guarded 0
+set guard_pins {}
+dict for {name net} [rfc_neighbour_nets $added_cells] {
+  foreach iterm [$net getITerms] {
+    lappend guard_pins $iterm
+  }
+}
+foreach cell $added_cells {
+  set clock_pin [$cell findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  foreach sink [[$clock_pin getNet] getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK"} {
+      lappend guard_pins {*}[[$sink getInst] getITerms]
+    }
+  }
+}
+foreach iterm [lsort -unique $guard_pins] {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[$iterm getNet] eq "NULL" || ![[$inst getMaster] isSequential] || ![$iterm isInputSignal] || $pin in {CLK SE}} {
+    continue
+  }
+  set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
+  if {$slack eq "INF" || [sta::time_sta_ui $slack] >= $guard} {
+    continue
+  }
+  lassign [rfc_xy $inst] x y
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins "[$inst getName]/$pin"] \
+    -location [list [rfc_um $x] [rfc_um $y]] -buffer_name eco_framing_guard_$guarded -net_name eco_framing_guard_net_$guarded
+  set_load 1.0 [get_nets [[$iterm getNet] getName]]
+  puts [format "Framing: %s/%s held %.2f ps, now %.2f ps" [$inst getName] $pin [sta::time_sta_ui $slack] \
+    [sta::time_sta_ui [get_property [get_pins "[$inst getName]/$pin"] slack_min]]]
+  incr guarded
+}
+puts [format "Framing: %d buffers on touched paths under %.1f ps of hold" $guarded $guard]
+set added_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend added_cells $inst
+  }
+}
+
 # FILL AROUND THE NEW CELLS
 # Fill cells within 4 um and two rows of each first place give way.
 # All other fill stays, so the legalizer can only use the space freed here.
@@ -865,42 +986,8 @@ foreach inst [$block getInsts] {
 }
 set own_nets [dict size $changed_nets]
 
-set site_bins [dict create]
-set bin_width 2000
-foreach inst [$block getInsts] {
-  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-    dict lappend site_bins [list [$box yMin] $bin] $inst
-  }
-}
-set margin 1000
-set row_height 270
-foreach inst $touched {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    for {set bin [expr {$x0 / $bin_width}]} {$bin <= $x1 / $bin_width} {incr bin} {
-      if {![dict exists $site_bins [list $row_y $bin]]} {
-        continue
-      }
-      foreach other [dict get $site_bins [list $row_y $bin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set changed_nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
+dict for {name net} [rfc_neighbour_nets $touched] {
+  dict set changed_nets $name $net
 }
 puts "Framing: [llength $touched] new, resized or moved cells, $own_nets of their nets and\
   [expr {[dict size $changed_nets] - $own_nets}] neighbours' nets to route again"

@@ -95,7 +95,12 @@ once detailed routing had rerouted them and their neighbours, the final
 extraction read +7.6 ps in OpenSTA on the flow's parasitics and in sign-off
 alike. The ECO added no clock cell; the rerouted wires moved the mean
 register arrivals at SS by under 0.6 ps (``clk`` 364.0 to 364.3 ps,
-``lite_clk`` 361.1 to 361.6 ps), and the roots stay 2.7 ps apart.
+``lite_clk`` 361.1 to 361.6 ps), and the roots stay 2.7 ps apart. These
+arrivals, here and below, are the mean over all registers of the clock with
+the flow SDC's driving cell (BUFx4) on the clock pin, so they include that
+cell's delay. *Vailima-RFC integration notes* give the insertion from the
+pin with an ideal edge there, without the driving cell (``clk`` at SS
+334 ps).
 
 Views that name the flow variant
 ================================
@@ -189,7 +194,8 @@ the IR reports of both workloads in ``runs/release-ir-func.txt`` and
 The clock report (``flow/scripts/clock_report.tcl`` on the release database
 with its extraction) gives the worst clock net at 53.4 ps at TT and 58.9 ps
 at SS (``clknet_4_15_0`` of group 3), and the mean register arrival of
-``clk`` at SS 364.3 ps with a spread of 41.6 ps.
+``clk`` at SS 364.3 ps with a spread of 41.6 ps (with the BUFx4 driving
+cell on the pin, as above).
 
 What failed or went unchecked
 =============================
@@ -200,7 +206,8 @@ What failed or went unchecked
 * The ECO stage now takes 50 minutes when it repairs, against 2 when it
   passes the database through: every repair reroutes the neighbours' nets
   as well, and detailed routing then works over most of the die.
-* The mean insertion delay of ``clk`` at SS stays 364 ps (finding 3 of the
-  closure work, open after three attempts; see ``runs/closure.rst``).
+* The mean insertion delay of ``clk`` at SS stays 364 ps with the driving
+  cell on the pin, 334 ps from the pin without it (finding 3 of the closure
+  work, open after three attempts; see ``runs/closure.rst``).
 * The fill rows' gates differ by up to 37 ps in mean arrival, as in closure.
   No limit applies between them.

@@ -31,6 +31,7 @@ function_steps() {
   step function mutants make mutants
   step function coverage make coverage
   step function faults make faults
+  step function framing-bench make framing-bench
   step function model make model
 }
 
@@ -63,7 +64,7 @@ passed=0
 failed=0
 names=()
 for group in function flow; do
-  expected=$([ "$group" = function ] && echo 5 || echo 6)
+  expected=6
   lines=0
   if [ -f "$CI_WORK/$group.result" ]; then
     while read -r verdict name; do

@@ -7,23 +7,47 @@ design = "build/framing/src/design.json"
 related_clocks = [["clk", "lite_clk"]]
 
 # RUN
-# flow is release 1.0's synthesis variant, synth the patched RTL's, and final
-# the database that the framing ECO wrote.
+# release is release 1.0's final database, synth the patched RTL's synthesis
+# and framing the results of the framing ECO.
 [vars]
 release = "build/flow/results/asap7/rfc_top/base_eco/6_final"
 synth = "build/flow/results/asap7/rfc_top/base_framing_synth"
-final = "build/flow/results/asap7/rfc_top/base_framing/6_final"
+framing = "build/flow/results/asap7/rfc_top/base_framing"
 
 [files]
 synth = "$synth/1_2_yosys.v"
-odb = "$final.odb"
-gds = "$final.gds"
+odb = "$framing/6_final.odb"
+gds = "$framing/6_final.gds"
 
 [frozen]
 start = "$release.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 changes the fill framing and STATUS bit 3 only"
-except = []
+except = [
+  # Flops and the lockup latch that the ECO adds: new sinks of the clock tree.
+  "u_config.framing_delay$_SDFF_PP0_", "u_config.framing_level$_SDFF_PP0_",
+  "u_config.status_framing$_SDFF_PP0_", "scan_chain_6_lockup_0",
+  # Gates left dead by the new cones of the line framing register and of
+  # STATUS read data bit 3, swept by the ECO (eco/framing.tcl, DEAD GATES).
+  "_106850_", "_086776_", "_086775_", "_086774_",
+  "_086773_", "_086749_", "_086772_", "_086737_",
+  "_086748_", "_086760_", "_086771_", "_086731_",
+  "_086736_", "_086742_", "_086747_", "_086754_",
+  "_086759_", "_086765_", "_086770_", "_086728_",
+  "_086730_", "_086733_", "_086735_", "_086739_",
+  "_086741_", "_086744_", "_086746_", "_086751_",
+  "_086753_", "_086756_", "_086758_", "_086762_",
+  "_086764_", "_086767_", "_086769_", "_086727_",
+  "_086729_", "_086732_", "_086734_", "_086738_",
+  "_086740_", "_086743_", "_086745_", "_086750_",
+  "_086752_", "_086755_", "_086757_", "_086761_",
+  "_086763_", "_086766_", "_086768_",
+  # Hold buffers on the old cone of STATUS read data bit 3, dead with it.
+  "hold11623", "hold14407",
+  # m_axi_rlast's input buffer fed only the old framing gate; the new
+  # framing gates take the pin's net.
+  "input168",
+]
 
 # ECO TARGETS
 # Set before the ECO ran on release 1.0's database. The patched netlist's
@@ -159,7 +183,7 @@ built = "build/views-framing/*.sdc"
 
 [[rebuilt]]
 committed = "handoff/1.1/rfc_top.scan.json"
-built = "build/flow/results/asap7/rfc_top/base_framing/scan_chains.json"
+built = "$framing/scan_chains.json"
 
 # FAULTS
 # Memory faults planted at each macro's read port or address, in the patched
