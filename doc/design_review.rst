@@ -288,11 +288,13 @@ draft RTL patch and the released design found F1 to F6.
      - A hold repair only below the start database's own worst hands over new
        paths with less hold than release 1.0 left.
      - medium
-     - Hold is repaired at the register and latch inputs of new paths alone,
-       with buffers at the load pin, to the flow's 10 ps margin plus the
-       2.4 ps that routing took in release 1.0's hold ECO. The start
-       database's endpoints are left alone.
-     - ``slack`` of the ECO configuration, figure ``hold_slack_ns``
+     - Hold is repaired at the register and latch inputs of new paths, with
+       buffers at the load pin, to the flow's 10 ps margin plus the 2.4 ps
+       that routing took in release 1.0's hold ECO. A first run still took
+       0.9 ps from release 1.0's worst endpoint, whose clock branch gained the
+       new ``lite_clk`` flop, so register inputs within 1 ps of the start's
+       worst, and touched ones within 2.4 ps, get a buffer too.
+     - goal ``hold_slack_ns`` of at least 7.5 ps in the ECO configuration
    * - F4
      - The planned cases leave bit 3's reset, clear and sampling open: a bit
        cleared by ``rst_n`` alone, a clear decoded from ``w_data[0]``, or a

@@ -13,8 +13,14 @@ notes give what the SoC needs to place, connect, time, power and test the
 block.
 
 Figures marked *release* come from the views and reports of the final
-database of run release (release 1.0) and change with the layout. Every other figure
-is fixed by the specification.
+database of run release (release 1.0), and those marked *1.1* from run
+framing, release 1.1's database. Both change with the layout. Every other
+figure is fixed by the specification.
+
+Release 1.1 differs from release 1.0 only in the fill framing and STATUS bit 3
+(*Vailima-RFC interface*), made as an ECO on release 1.0's routed database.
+Its pins and outline are release 1.0's, and its views are in
+``handoff/1.1/``.
 
 Placement and pins
 ==================
@@ -114,9 +120,15 @@ Clocks
 
 Inside the block each clock reaches its registers after the insertion delays
 below (release), taken as the mean arrival over all registers of the clock
-with the clock ideal at the pin. A top-level clock tree that balances to the
-block's registers starts the block's clock pins that much earlier than its
-own sinks. The Liberty views carry the spread as min and max clock tree paths.
+with the clock ideal at the pin, without a driving cell. A top-level clock
+tree that balances to the block's registers starts the block's clock pins
+that much earlier than its own sinks. The Liberty views carry the spread as
+min and max clock tree paths. The run records give the mean arrival with the
+flow SDC's BUFx4 driving cell on the pin, which adds its delay (``clk`` at SS
+364 ps in release 1.0, 364.3 ps in release 1.1). By the table's definition,
+from the pin without a driving cell, release 1.1's ``clk`` reaches its
+registers after 333 ps at SS and 204 ps at FF, and ``lite_clk`` after 342 ps
+at SS (1.1).
 
 ============  ======================  ===================  ===================
 Clock         Modes                   Mean insertion, SS   Mean insertion, FF
@@ -367,7 +379,12 @@ gives:
 
 In run release the chains hold 611 or 612 flops (9,785 in all), each group has
 one lockup latch where a chain passes from the ``clk`` tree to the ``lite_clk``
-tree, and a load takes 2,448 edges (24.5 us at 100 MHz).
+tree, and a load takes 2,448 edges (24.5 us at 100 MHz). Release 1.1's
+description is ``handoff/1.1/rfc_top.scan.json``, written by the ECO: its
+three new flops are on chains 6, 10 and 14, each group holds 2,447 flops
+(9,788 in all), chain 6 starts with the new ``lite_clk`` flop and a fifth
+lockup latch, and a load still takes 2,448 edges. A tester must use the
+description of the release that it tests.
 
 The tester uses the description like this:
 
@@ -413,7 +430,10 @@ Hand-off views
 that ``make eco`` writes for ``FLOW_VARIANT``. ``make views-commit`` copies
 the text views into ``handoff/``, and sign-off checks that the committed copies
 equal the ones just built. GDS, SPEF and the netlists are never committed and
-are built again by ``make views``.
+are built again by ``make views``. For release 1.1, ``make framing-views``
+writes the same views of the framing ECO's database into
+``build/views-framing``, and ``make framing-views-commit`` copies the text
+views and the ECO's chain description into ``handoff/1.1/``.
 
 .. list-table::
    :header-rows: 1

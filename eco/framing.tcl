@@ -761,6 +761,7 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
+# Pin slacks from get_property are in ps already, as the SDC's units are.
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 2.4}]
 set hold_pins {}
 foreach net [rfc_changed_nets] {
@@ -778,7 +779,7 @@ for {set round 0} {$round < 6} {incr round} {
   set short {}
   foreach name $hold_pins {
     set slack [get_property [get_pins $name] slack_min]
-    if {$slack ne "INF" && [sta::time_sta_ui $slack] < $hold_margin} {
+    if {$slack ne "INF" && $slack < $hold_margin} {
       lappend short $name
     }
   }
@@ -800,8 +801,8 @@ puts [format "Framing: %d hold buffers on %d register and latch inputs, repaired
   $hold_buffers [llength $hold_pins] $hold_margin]
 foreach name $hold_pins {
   set slack [get_property [get_pins $name] slack_min]
-  if {$slack ne "INF" && [sta::time_sta_ui $slack] < $hold_margin} {
-    puts [format "Framing: %s keeps %.2f ps of hold" $name [sta::time_sta_ui $slack]]
+  if {$slack ne "INF" && $slack < $hold_margin} {
+    puts [format "Framing: %s keeps %.2f ps of hold" $name $slack]
   }
 }
 report_worst_slack -max
@@ -828,15 +829,26 @@ foreach inst [$block getInsts] {
 # HOLD ON TOUCHED PATHS
 # The ECO takes a little hold from paths that it touches: release 1.0's hold
 # ECO lost up to 2.4 ps in rerouting, and a first run of this ECO took
-# 0.9 ps from the start database's worst endpoint (u_config.w_data[2]). Its
-# leaf clock net had gained the new lite_clk flop, which delayed its capture
-# edge by 0.6 ps, and one of its nets was routed again. Register inputs on
-# the nets of the cells beside the new ones, and every register input clocked
-# by a leaf net that gained a sink, with less hold than the start database's
-# worst plus 2.4 ps, get a buffer at the pin first.
+# 0.9 ps from the start database's worst endpoint (u_config.w_data[2]). The
+# new lite_clk flop had loaded its branch of the clock tree, which delayed
+# its capture edge by 0.6 ps, and one of its nets was routed again. Register
+# inputs on the nets of the cells beside the new ones, and every register
+# input clocked by a leaf net that gained a sink, with less hold than the
+# start database's worst plus 2.4 ps, get a buffer at the pin first. So does
+# every register input of the design within 1 ps of the start's worst, since
+# a branch that gained a sink delays its sibling leaves too.
 set guard [expr {$start_hold + 2.4}]
 set guarded 0
 set guard_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max [expr {$start_hold + 1.0}]] {
+  set name [get_full_name [get_property $path endpoint]]
+  set slash [string last / $name]
+  set inst [rfc_find_inst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash > 0 && $inst ne "NULL"} {
+    lappend guard_pins [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  }
+}
 dict for {name net} [rfc_neighbour_nets $added_cells] {
   foreach iterm [$net getITerms] {
     lappend guard_pins $iterm
@@ -860,15 +872,15 @@ foreach iterm [lsort -unique $guard_pins] {
     continue
   }
   set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
-  if {$slack eq "INF" || [sta::time_sta_ui $slack] >= $guard} {
+  if {$slack eq "INF" || $slack >= $guard} {
     continue
   }
   lassign [rfc_xy $inst] x y
   insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins "[$inst getName]/$pin"] \
     -location [list [rfc_um $x] [rfc_um $y]] -buffer_name eco_framing_guard_$guarded -net_name eco_framing_guard_net_$guarded
   set_load 1.0 [get_nets [[$iterm getNet] getName]]
-  puts [format "Framing: %s/%s held %.2f ps, now %.2f ps" [$inst getName] $pin [sta::time_sta_ui $slack] \
-    [sta::time_sta_ui [get_property [get_pins "[$inst getName]/$pin"] slack_min]]]
+  puts [format "Framing: %s/%s held %.2f ps, now %.2f ps" [$inst getName] $pin $slack \
+    [get_property [get_pins "[$inst getName]/$pin"] slack_min]]
   incr guarded
 }
 puts [format "Framing: %d buffers on touched paths under %.1f ps of hold" $guarded $guard]

@@ -147,3 +147,15 @@ something gives the diagnosis and the fix.
      - 66,657
      - 9,208
      - :doc:`release`
+   * - framing
+     - 96a5de0 with ``eco/rtl.patch``
+     - framing ECO on release 1.0's final database, rebuilt in this
+       checkout; release 1.1 in preparation
+     - +15.3 (SS, sign-off)
+     - 0
+     - +7.0 (test modes, FF); +8.2 (func, FF); +13.6 (func, SS)
+     - 0
+     - 0
+     - 66,716
+     - 9,213
+     - :doc:`framing`

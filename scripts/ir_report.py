@@ -125,12 +125,17 @@ def read_signoff(folder):
         figures = report["figures"]
         checks = report["checks"]
         total_text = next(item["text"] for item in checks["power"]["items"] if item["name"] == "total")
-        odb = next(name for name in report["inputs"] if name.endswith(".odb"))
+        # The database that sign-off exported: an ECO's configuration also
+        # reads its start database, so the first .odb of the inputs can be
+        # the wrong one.
+        export = need(os.path.join(folder, "layout", "export.tcl"), "sign-off layout export")
+        with open(export) as handle:
+            odb = re.search(r'^set ::so::odb "([^"]+)"', handle.read(), re.M).group(1)
         summary = {"verdict": report["verdict"], "power_mw": float(figures["power_mw"]), "odb": odb,
                    "total_text": total_text, "power_status": checks["power"]["status"],
                    "ir_status": checks["ir"]["status"],
                    "window": (figures.get("bench_power_window_start_ns"), figures.get("bench_power_window_end_ns"))}
-    except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
+    except (OSError, ValueError, KeyError, TypeError, StopIteration, AttributeError) as error:
         raise Failure(f"{path}: no power figure, power and ir checks or database input ({error!r})")
     if summary["power_status"] != "pass" or summary["ir_status"] != "pass":
         raise Failure(f"{path}: the power or ir check did not pass, so its outputs are not the run's")

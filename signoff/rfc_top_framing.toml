@@ -42,10 +42,10 @@ except = [
   "_086740_", "_086743_", "_086745_", "_086750_",
   "_086752_", "_086755_", "_086757_", "_086761_",
   "_086763_", "_086766_", "_086768_",
-  # Hold buffers on the old cone of STATUS read data bit 3, dead with it.
-  "hold11623", "hold14407",
-  # m_axi_rlast's input buffer fed only the old framing gate; the new
-  # framing gates take the pin's net.
+  # A hold buffer on the old cone of STATUS read data bit 3, dead with it.
+  "hold11623",
+  # The second buffer behind m_axi_rlast fed only the old framing gate. The
+  # new framing gates take the first, the hold buffer at the pin.
   "input168",
 ]
 
