@@ -105,7 +105,9 @@ First runs and their fixes
 ==========================
 
 The first run on this database routed clean and its sign-off failed four
-checks. Each was traced and fixed before the run recorded here.
+checks. Each was traced, and the stage or the configuration changed, before
+the run recorded here; the hold change did not reach its goal (see
+Sign-off).
 
 * ``frozen``: the ``except`` list was still empty. It now names the swept
   cells and the four new clock sinks, each group with its reason.
@@ -123,10 +125,13 @@ checks. Each was traced and fixed before the run recorded here.
 * ``faults``: the configuration was edited while the run read it, and every
   planted fault's run stopped on the changed variables.
 
-Reading the log of the next attempts showed that the hold loops had compared
-``get_property`` slacks, which OpenSTA gives in ps, after converting them
-from seconds a second time, so only negative slacks were repaired. Since the
-fix, the stage's hold lines above give the slack before and after each
+Three later attempts were stopped in detailed routing. In each, the log
+showed that no guard buffer had been placed; the guard's pin set was widened
+twice, and a session that printed the guard's slacks then showed the cause:
+the hold loops converted the slacks that ``get_property`` gives, already in
+ps, from seconds a second time, so only negative slacks had been repaired,
+in the first run too. Since
+the fix, the stage's hold lines above give the slack before and after each
 buffer.
 
 Sign-off
