@@ -51,10 +51,15 @@ framing-eco: framing-synth
 		--changed '$(word 1,$(FRAMING_CHANGED))' '$(word 2,$(FRAMING_CHANGED))' \
 		--added $(foreach name,$(FRAMING_ADDED),'$(name)') --out build/framing/cones.tcl
 	python3 eco/chains.py tcl $(FLOW_RESULTS)/scan_chains.json --out build/framing/chains.tcl
+	cd build/framing && PROJECT_ROOT=$(FLOW_ROOT) RFC_FRAMING_START=$(ECO_RESULTS)/6_final.odb \
+		RFC_FRAMING_SPEF=$(ECO_RESULTS)/6_final.spef RFC_SHIFT_HOLD_LIMIT=20 \
+		RFC_SHIFT_HOLD_OUT=$(FLOW_ROOT)/build/framing/shift_hold.txt \
+		openroad -threads 4 -exit -no_init $(FLOW_ROOT)/eco/shift_hold.tcl > $(FLOW_ROOT)/build/framing/shift_hold.log 2>&1 \
+		|| { tail -20 $(FLOW_ROOT)/build/framing/shift_hold.log; exit 1; }
 	$(call orfs_in,$(FRAMING_VARIANT)) run RUN_SCRIPT=$(FLOW_ROOT)/eco/framing.tcl RUN_LOG_NAME_STEM=7_framing \
 		RFC_FRAMING_START=$(ECO_RESULTS)/6_final.odb RFC_FRAMING_SPEF=$(ECO_RESULTS)/6_final.spef \
 		RFC_FRAMING_CONES=$(FLOW_ROOT)/build/framing/cones.tcl RFC_FRAMING_CHAINS_TCL=$(FLOW_ROOT)/build/framing/chains.tcl \
-		RFC_FRAMING_CHAINS=$(FLOW_RESULTS)/scan_chains.json
+		RFC_FRAMING_CHAINS=$(FLOW_RESULTS)/scan_chains.json RFC_FRAMING_SHIFT_HOLD=$(FLOW_ROOT)/build/framing/shift_hold.txt
 	$(call orfs_in,$(FRAMING_VARIANT)) do-6_report do-gds
 
 # HAND-OFF VIEWS OF RELEASE 1.1

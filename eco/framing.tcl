@@ -640,7 +640,12 @@ foreach item $best_plan {
       lappend entry "$latch_name:lockup:[[[$previous findITerm CLK] getNet] getName]" "$name:flop"
       set other [rfc_xy $previous]
     }
-    rfc_place_at $latch [list [expr {([lindex $point 0] + [lindex $other 0]) / 2}] [expr {([lindex $point 1] + [lindex $other 1]) / 2}]]
+    # The latch sits beside the flop whose clock it takes, so that its clock
+    # pin adds no wire to that leaf; the long wire is then its output, a
+    # shift path. Run framing had placed it halfway, 51 um from status
+    # framing on that flop's lite_clk leaf, which delayed the leaf's capture
+    # edge by 4.9 ps in shift mode (u_config.aw_addr[5]: 11.87 to 6.97 ps).
+    rfc_place_at $latch [expr {$before eq "-" ? $point : $other}]
   }
   puts $insertions [join $entry " "]
   puts [format "Framing: %s on %s of group %d, clock %s, chain %d after %s (%.1f um more scan wire)" \
@@ -831,59 +836,137 @@ foreach inst [$block getInsts] {
 # ECO lost up to 2.4 ps in rerouting, and a first run of this ECO took
 # 0.9 ps from the start database's worst endpoint (u_config.w_data[2]). The
 # new lite_clk flop had loaded its branch of the clock tree, which delayed
-# its capture edge by 0.6 ps, and one of its nets was routed again. Register
-# inputs on the nets of the cells beside the new ones, and every register
-# input clocked by a leaf net that gained a sink, with less hold than the
-# start database's worst plus 2.4 ps, get a buffer at the pin first. So does
-# every register input of the design within 1 ps of the start's worst, since
-# a branch that gained a sink delays its sibling leaves too.
-set guard [expr {$start_hold + 2.4}]
-set guarded 0
-set guard_pins {}
+# its capture edge by 0.6 ps, and one of its nets was routed again. Run
+# framing then lost 4.9 ps in shift mode on the lite_clk leaf that took the
+# new flop and, 51 um away, the lockup latch (u_config.aw_addr[5]). Shift
+# mode times every input against the clk tree's mean arrival, so a later
+# lite_clk capture edge shows there and not in this session's func-mode
+# constraints: eco/shift_hold.tcl lists the start database's shift-mode hold
+# at the fast corner for this step.
+#
+# A register input gets a buffer at the pin first when, in func mode (this
+# session) or in shift mode (the start database's list), its hold is under:
+# - the start's worst plus 5.0 ps, if its clock leaf gained a sink (the
+#   loss measured in run framing bounds it);
+# - the start's worst plus 2.4 ps, if it is on a net of a cell beside a new
+#   one (rerouted) or on a sibling leaf of one that gained a sink (a branch
+#   that gained a sink delays its sibling leaves too);
+# - the start's worst plus 1.0 ps anywhere in the design.
+set shift_hold [dict create]
+set shift_file [open $::env(RFC_FRAMING_SHIFT_HOLD)]
+foreach line [split [read $shift_file] \n] {
+  if {[llength $line] == 2 && ![string match #* $line]} {
+    dict set shift_hold [lindex $line 0] [lindex $line 1]
+  }
+}
+close $shift_file
+if {![dict size $shift_hold]} {
+  error "Framing: no shift-mode hold figures in $::env(RFC_FRAMING_SHIFT_HOLD)"
+}
+set shift_start [tcl::mathfunc::min {*}[dict values $shift_hold]]
+puts [format "Framing: shift-mode hold of the start database %.2f ps at its worst, %d inputs listed" \
+  $shift_start [dict size $shift_hold]]
+
+# Guard levels over the start's worst, by register input (ITerm)
+set guard_level [dict create]
+proc rfc_guard_add {iterm level} {
+  global guard_level
+  if {![dict exists $guard_level $iterm] || [dict get $guard_level $iterm] < $level} {
+    dict set guard_level $iterm $level
+  }
+}
+proc rfc_sta_pin_name {iterm} {
+  return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
     -slack_max [expr {$start_hold + 1.0}]] {
   set name [get_full_name [get_property $path endpoint]]
   set slash [string last / $name]
   set inst [rfc_find_inst [string range $name 0 [expr {$slash - 1}]]]
   if {$slash > 0 && $inst ne "NULL"} {
-    lappend guard_pins [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    rfc_guard_add [$inst findITerm [string range $name [expr {$slash + 1}] end]] 1.0
+  }
+}
+dict for {name slack} $shift_hold {
+  if {$slack < $shift_start + 1.0} {
+    set slash [string last / $name]
+    set inst [rfc_find_inst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      rfc_guard_add [$inst findITerm [string range $name [expr {$slash + 1}] end]] 1.0
+    }
   }
 }
 dict for {name net} [rfc_neighbour_nets $added_cells] {
   foreach iterm [$net getITerms] {
-    lappend guard_pins $iterm
+    rfc_guard_add $iterm 2.4
   }
 }
+proc rfc_clock_sinks {net} {
+  set pins {}
+  foreach sink [$net getITerms] {
+    if {[[$sink getMTerm] getName] eq "CLK"} {
+      lappend pins {*}[[$sink getInst] getITerms]
+    }
+  }
+  return $pins
+}
+set gained {}
 foreach cell $added_cells {
   set clock_pin [$cell findITerm CLK]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
-  foreach sink [[$clock_pin getNet] getITerms] {
-    if {[[$sink getMTerm] getName] eq "CLK"} {
-      lappend guard_pins {*}[[$sink getInst] getITerms]
+  lappend gained [$clock_pin getNet]
+}
+foreach leaf [lsort -unique $gained] {
+  foreach iterm [rfc_clock_sinks $leaf] {
+    rfc_guard_add $iterm 5.0
+  }
+  # Sibling leaves: the other nets that the leaf's driver's input net drives
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    foreach branch [[$input getNet] getITerms] {
+      set output [[$branch getInst] findITerm Y]
+      if {![$branch isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL" || [$output getNet] eq $leaf} {
+        continue
+      }
+      foreach sibling [rfc_clock_sinks [$output getNet]] {
+        rfc_guard_add $sibling 2.4
+      }
     }
   }
 }
-foreach iterm [lsort -unique $guard_pins] {
+
+set guarded 0
+dict for {iterm level} $guard_level {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   if {[$iterm getNet] eq "NULL" || ![[$inst getMaster] isSequential] || ![$iterm isInputSignal] || $pin in {CLK SE}} {
     continue
   }
-  set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
-  if {$slack eq "INF" || $slack >= $guard} {
+  set name [rfc_sta_pin_name $iterm]
+  set slack [get_property [get_pins $name] slack_min]
+  set func_short [expr {$slack ne "INF" && $slack < $start_hold + $level}]
+  set shift_short [expr {[dict exists $shift_hold $name] && [dict get $shift_hold $name] < $shift_start + $level}]
+  if {!$func_short && !$shift_short} {
     continue
   }
   lassign [rfc_xy $inst] x y
-  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins "[$inst getName]/$pin"] \
+  insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins [get_pins $name] \
     -location [list [rfc_um $x] [rfc_um $y]] -buffer_name eco_framing_guard_$guarded -net_name eco_framing_guard_net_$guarded
   set_load 1.0 [get_nets [[$iterm getNet] getName]]
-  puts [format "Framing: %s/%s held %.2f ps, now %.2f ps" [$inst getName] $pin $slack \
-    [get_property [get_pins "[$inst getName]/$pin"] slack_min]]
+  puts [format "Framing: %s held %s ps in func mode and %s ps in shift mode (guard %.1f ps over the worst), now %.2f ps in func mode" \
+    $name $slack [expr {[dict exists $shift_hold $name] ? [dict get $shift_hold $name] : "over the list's limit"}] $level \
+    [get_property [get_pins $name] slack_min]]
   incr guarded
 }
-puts [format "Framing: %d buffers on touched paths under %.1f ps of hold" $guarded $guard]
+puts [format "Framing: %d buffers on touched paths" $guarded]
 set added_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_cells [$inst getName]]} {
