@@ -3,7 +3,7 @@
 # Sign-off places each port budget at the mean clock arrival at the block's registers.
 # Here every budget is against the clock at the port instead, shifted by that arrival:
 #   clk        333 ps
-#   lite_clk   342 ps
+#   lite_clk   341 ps
 # Derates and the SRAM views' extra variation are the block's own analysis and
 # are left out. The Liberty views were written with them in force.
 
@@ -47,16 +47,16 @@ set_output_delay -clock clk -min -333 [get_ports {m_axi_araddr[*] m_axi_arlen[*]
   m_axi_arvalid m_axi_rready}]
 
 # SOUTH: AXI4-LITE AND TEST PINS
-set_input_delay -clock lite_clk -max 1282 [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+set_input_delay -clock lite_clk -max 1281 [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
   s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid
   s_axil_rready scan_mode scan_en scan_in[*] mbist_mode}]
-set_input_delay -clock lite_clk -min 342 [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+set_input_delay -clock lite_clk -min 341 [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
   s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid
   s_axil_rready scan_mode scan_en scan_in[*] mbist_mode}]
-set_output_delay -clock lite_clk -max 598 [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
+set_output_delay -clock lite_clk -max 599 [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
   s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[*]
   mbist_done mbist_fail}]
-set_output_delay -clock lite_clk -min -342 [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
+set_output_delay -clock lite_clk -min -341 [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid
   s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid scan_out[*]
   mbist_done mbist_fail}]
 
