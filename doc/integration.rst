@@ -14,7 +14,7 @@ block.
 
 Figures marked *release* come from the views and reports of the final
 database of run release (release 1.0), and those marked *1.1* from run
-framing, release 1.1's database. Both change with the layout. Every other
+framing-b, release 1.1's database. Both change with the layout. Every other
 figure is fixed by the specification.
 
 Release 1.1 differs from release 1.0 only in the fill framing and STATUS bit 3
@@ -127,7 +127,7 @@ min and max clock tree paths. The run records give the mean arrival with the
 flow SDC's BUFx4 driving cell on the pin, which adds its delay (``clk`` at SS
 364 ps in release 1.0, 364.3 ps in release 1.1). By the table's definition,
 from the pin without a driving cell, release 1.1's ``clk`` reaches its
-registers after 333 ps at SS and 204 ps at FF, and ``lite_clk`` after 342 ps
+registers after 333 ps at SS and 204 ps at FF, and ``lite_clk`` after 341 ps
 at SS (1.1).
 
 ============  ======================  ===================  ===================

@@ -168,9 +168,10 @@ of chain 6, here 51 um from the flop, so the leaf gained that much wire and
 its capture edge came later; the latch's clock pin is also the worst clock
 pin at TT (34.9 ps). In the flow's view before routing, with the leaf's old
 extraction, the register still held over 10.2 ps, so neither hold guard took
-it. The row stands in ``signoff/pending``. The next attempt places the latch
-beside the flop whose clock it takes, so that the long wire is the latch's
-output, a shift path, and guards that leaf's registers.
+it. The row stood in ``signoff/pending`` until run framing-b
+(``runs/framing-b.rst``), which places the latch beside the flop whose clock
+it takes, so that the long wire is the latch's output, a shift path, and
+guards that leaf's registers by their shift-mode hold.
 
 The own checks on the ECO's database with its chain description all pass
 (``runs/framing-own-checks.txt``): four-state reset simulation 11 of 11,

@@ -150,7 +150,7 @@ something gives the diagnosis and the fix.
    * - framing
      - 96a5de0 with ``eco/rtl.patch``
      - framing ECO on release 1.0's final database, rebuilt in this
-       checkout; release 1.1 in preparation
+       checkout; missed its own hold goal
      - +15.3 (SS, sign-off)
      - 0
      - +7.0 (test modes, FF); +8.2 (func, FF); +13.6 (func, SS)
@@ -159,3 +159,15 @@ something gives the diagnosis and the fix.
      - 66,716
      - 9,213
      - :doc:`framing`
+   * - framing-b
+     - 96a5de0 with ``eco/rtl.patch``
+     - framing ECO on release 1.0's final database, with the lockup latch
+       beside its flop and shift-mode hold guards
+     - +14.5 (SS, sign-off)
+     - 0
+     - +9.2 (test modes, FF); +9.3 (func, FF); +13.4 (func, SS)
+     - 0
+     - 0
+     - 66,720
+     - 9,213
+     - :doc:`framing-b`

@@ -28,16 +28,16 @@ rfc_top_framing,bench_hit_windows_per_kcycle,1000
 rfc_top_framing,bench_mbist_cycles,2574
 rfc_top_framing,bench_power_window_end_ns,2912
 rfc_top_framing,bench_power_window_start_ns,1974
-rfc_top_framing,cell_area_um2,9212.77
+rfc_top_framing,cell_area_um2,9213.06
 rfc_top_framing,core_area_um2,26260.1
 rfc_top_framing,die_area_um2,27743.6
 rfc_top_framing,excepted_endpoints,44
 rfc_top_framing,exceptions,18
-rfc_top_framing,hold_slack_ns,0.006967
+rfc_top_framing,hold_slack_ns,0.009166
 rfc_top_framing,max_delays_ns,2.814
 rfc_top_framing,period_ns,0.938
-rfc_top_framing,power_mw,62.6713
-rfc_top_framing,setup_slack_ns,0.01526
+rfc_top_framing,power_mw,62.6688
+rfc_top_framing,setup_slack_ns,0.014458
 rfc_top_framing,synth_cells,59011
 rfc_top_framing,timed_endpoints,83050
-rfc_top_framing,wire_length_um,451795
+rfc_top_framing,wire_length_um,451777
