@@ -171,3 +171,16 @@ something gives the diagnosis and the fix.
      - 66,720
      - 9,213
      - :doc:`framing-b`
+   * - release-1.1
+     - 96a5de0 with ``eco/rtl.patch``
+     - clean-checkout ``make signoff`` of 581c9ed: release 1.0, then the
+       framing ECO, both signed off; databases bit-identical to run
+       release's and run framing-b's
+     - +14.5 (SS, sign-off)
+     - 0
+     - +9.2 (test modes, FF)
+     - 0
+     - 0
+     - 66,720
+     - 9,213
+     - :doc:`release-1.1`
