@@ -26,7 +26,7 @@ The run started at 01:29:29. Release 1.0's sign-off ended ``SIGNOFF PASS`` with 
      - Own checks
    * - ``signoff/rfc_top.toml`` (release 1.0)
      - ``SIGNOFF PASS``, 30 passed
-     - running
+     - all pass (``runs/release-1.1-own-checks.txt``)
    * - ``signoff/rfc_top_framing.toml`` (release 1.1)
      - not finished
      - not run yet
