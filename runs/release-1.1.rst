@@ -16,7 +16,7 @@ each final database with its own configuration and chain description.
 Result
 ======
 
-The run started at 01:29:29. Release 1.0's sign-off ended ``SIGNOFF PASS`` with 30 checks passed at 06:04 (``runs/release-1.1-signoff.txt``). Release 1.1's sign-off had not finished when this record was first written.
+The run started at 01:29:29. Release 1.0's sign-off ended ``SIGNOFF PASS`` with 30 checks passed at 06:04 (``runs/release-1.1-signoff.txt``). Release 1.1's sign-off then ended ``SIGNOFF PASS rfc_top_framing: 31 passed`` (``runs/release-1.1-framing-signoff.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ The run started at 01:29:29. Release 1.0's sign-off ended ``SIGNOFF PASS`` with 
      - ``SIGNOFF PASS``, 30 passed
      - all pass (``runs/release-1.1-own-checks.txt``)
    * - ``signoff/rfc_top_framing.toml`` (release 1.1)
-     - not finished
-     - not run yet
+     - ``SIGNOFF PASS``, 31 passed (``runs/release-1.1-framing-signoff.txt``)
+     - running when this was committed; on the same database (bit-identical) they all passed in run framing-b (``runs/framing-b-own-checks.txt``)
 
 The databases equal the ones built before, compared by SHA-1: release 1.0's
 routed database (``5_route.odb``) and its hold ECO's final database
