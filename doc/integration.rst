@@ -414,8 +414,10 @@ MBIST
 #. Release ``rst_n``. March C- runs at speed on the eight pixel banks together
    and the four tag banks together. No request is accepted, and the AXI4-Lite
    slave stays live.
-#. Wait for ``mbist_done``. The testbench measures 2,574 ``clk`` cycles from
-   the release of ``rst_n`` (about 2.4 us).
+#. Wait for ``mbist_done``. It rises 2,574 or 2,575 ``clk`` cycles after
+   ``rst_n`` rises (about 2.4 us), by the ``lite_clk`` phase, and one cycle
+   later when the release of ``rst_n`` falls inside the setup window of the
+   reset synchronizer's first flop.
 #. Read ``mbist_fail``, or the MBIST_FAIL register (offset 0x00C), whose bits
    7:0 name the failing pixel banks and bits 11:8 the failing tag banks. STATUS
    bits 8 and 9 repeat done and fail.

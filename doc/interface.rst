@@ -535,7 +535,8 @@ so a byte lane without its strobe keeps its value. ``n`` is the reference index,
 * In the mask of an INVALIDATE write, bits of byte lanes without their strobe
   count as 0.
 * Writes to ID and MBIST_FAIL are ignored with OKAY. Writes to the STATUS bits
-  other than bits 0 and 3 are ignored.
+  other than bits 0 and 3 are ignored. Writes to any address other than the
+  REF registers and INVALIDATE are answered without a drain.
 * Unmapped addresses (anything outside 0x000 to 0x00F and 0x100 to 0x1FF)
   read 0 with SLVERR. Writes to them are ignored with SLVERR.
 * Mapped addresses respond OKAY.
@@ -579,7 +580,8 @@ resource, or states that their order is free.
    * - An allocation's tag write and a lookup want one tag bank in one cycle
      - The lookup waits one cycle. Only its latency changes.
    * - A configuration write (REF or INVALIDATE) while requests are in flight
-     - ``req_ready`` falls a few cycles after the write arrives. The block waits
+     - ``req_ready`` falls on the fourth ``clk`` edge after the write arrives
+       (the edge at which the slave holds both AW and W). The block waits
        until every accepted request has returned its window, applies the
        change, starts the walk that clears the lines concerned and returns B.
        ``req_ready`` rises no earlier than the edge at which ``s_axil_bvalid``
@@ -604,8 +606,10 @@ resource, or states that their order is free.
        write once it holds both.
    * - A burst returns an error response (``m_axi_rresp`` not OKAY on any beat)
      - The line completes with the data received, and its windows return in
-       order. STATUS bit 0 is set and stays set until written with 1. The line
-       stays valid, so software invalidates the reference to fetch it again.
+       order. STATUS bit 0 is set on the first ``lite_clk`` edge after the
+       ``clk`` edge that follows the one accepting the burst's fourth beat, and
+       stays set until written with 1. The line stays valid, so software
+       invalidates the reference to fetch it again.
    * - A burst with ``m_axi_rlast`` on a beat other than the fourth, or without
        it on the fourth
      - The fourth beat completes the line, and its windows return in order
@@ -624,8 +628,9 @@ resource, or states that their order is free.
        slave stays live, STATUS bit 1 reads 1, and a write applies at once
        and is answered. A drain in progress completes. The REF registers and
        STATUS bits 0 and 3 keep their values. The AXI4 fabric is reset with
-       ``rst_n``, the beats of a burst cut short are dropped, and the beat count
-       starts again with the first beat after release.
+       ``rst_n``. The beats of a burst cut short are dropped, and an error
+       response among them sets no STATUS bit 0. The beat count starts again
+       with the first beat after release.
    * - ``lite_rst_n`` alone, with traffic in flight
      - Requests and fills carry on with the pictures already set. The AXI4-Lite
        channels refuse and offer nothing, and a transfer in flight is dropped.

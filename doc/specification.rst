@@ -827,8 +827,9 @@ next one needs 2 x 4 + 4 = 12 free entries to enter without a stall. An entry
 stays taken until its line is written, so a depth of 16 keeps the pipeline at
 full rate while up to four tiles are outstanding. It also bounds the fills in
 flight to 16 tiles (1 KB). At a
-memory round trip of 200 ns that allows about 5 GB/s of fill, well above the
-fill rate of a cache that mostly hits.
+memory round trip of 200 ns that bounds fill at about 5 GB/s, well above the
+fill rate of a cache that mostly hits. Misses of one tile keep at most 13
+tiles in flight, because each lookup needs four free entries.
 
 Static IR drop
 --------------
