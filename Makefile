@@ -5,7 +5,7 @@ SIGNOFF      ?= signoff
 CONFIG       := signoff/rfc_top.toml
 THREADS      ?= 8
 
-.PHONY: all test ci bench hazards mutants coverage faults vectors model early check-floorplan signoff own-checks ir-reports clean
+.PHONY: all test ci bench hazards mutants coverage faults vectors model early check-floorplan signoff signoff-1.0 signoff-1.1 own-checks ir-reports clean
 
 all: place
 
@@ -40,23 +40,38 @@ faults:
 include flow/flow.mk
 include flow/views.mk
 include eco/framing.mk
+include eco/shiftgate/shiftgate.mk
 
 # SIGN-OFF
-# Every stage is built again, synthesis to the hold ECO (release 1.0), then
-# the framing ECO on that database (release 1.1). The sign-off command and
-# the project's own checks run on both final databases, each with its own
-# configuration and chain description. Every one runs, and any one failing
-# fails the target.
+# Every stage is built again: synthesis to the hold ECO (release 1.0), the
+# framing ECO on that database (release 1.1), and the shift gate ECO on
+# release 1.1's (release 1.2). The sign-off command and the project's own
+# checks then run on release 1.2's final database with its configuration and
+# chain description. Both run, and either one failing fails the target.
+# signoff-1.0 and signoff-1.1 sign off the earlier releases on databases
+# already built.
 signoff:
 	$(MAKE) flow-clean FLOW_VARIANT=$(FLOW_VARIANT)
 	$(MAKE) flow-clean FLOW_VARIANT=$(ECO_VARIANT)
-	$(MAKE) eco macro-libs views framing-eco framing-views
+	$(MAKE) eco macro-libs framing-eco shiftgate-eco shiftgate-views
+	failed=0; \
+	$(SIGNOFF) run $(SHIFTGATE_CONFIG) -j $(THREADS) -D release=$(FRAMING_RESULTS)/6_final -D synth=$(SHIFTGATE_SYNTH) \
+		-D shiftgate=$(SHIFTGATE_RESULTS) --record --out build/signoff/shiftgate || failed=1; \
+	$(MAKE) own-checks FINAL_ODB=$(SHIFTGATE_RESULTS)/6_final.odb CHAINS=$(SHIFTGATE_RESULTS)/scan_chains.json \
+		CHECKS=build/checks-shiftgate || failed=1; \
+	exit $$failed
+
+signoff-1.0: macro-libs views
 	failed=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) -D flow=$(FLOW_RESULTS) -D final=$(ECO_RESULTS)/6_final \
-		--record --out build/signoff/full || failed=1; \
+		--out build/signoff/full || failed=1; \
 	$(MAKE) own-checks || failed=1; \
+	exit $$failed
+
+signoff-1.1: macro-libs framing-views
+	failed=0; \
 	$(SIGNOFF) run $(FRAMING_CONFIG) -j $(THREADS) -D release=$(ECO_RESULTS)/6_final -D synth=$(FRAMING_SYNTH) \
-		-D framing=$(FRAMING_RESULTS) --record --out build/signoff/framing || failed=1; \
+		-D framing=$(FRAMING_RESULTS) --out build/signoff/framing || failed=1; \
 	$(MAKE) own-checks FINAL_ODB=$(FRAMING_RESULTS)/6_final.odb CHAINS=$(FRAMING_RESULTS)/scan_chains.json \
 		CHECKS=build/checks-framing || failed=1; \
 	exit $$failed

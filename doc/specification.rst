@@ -115,6 +115,12 @@ counted apart.
 * These four flops are the only flops kept off the chains, because they make
   the shift clocks. A sequencer bit on a chain would load scan data and pulse
   its group twice or never.
+* The twelve SRAM macros hang on group 0's branch and hold no scan data. Their
+  ``ce_in`` and ``we_in`` are held low while ``scan_mode`` and ``scan_en`` are
+  both 1, so group 0's shift edges clock them without an access. Their
+  enables come from chain flops, and an access on every fourth edge would add
+  the charge of twelve macro accesses to group 0's edges alone. In ``capture``,
+  ``mbist`` and ``func`` the enables are not held.
 
 Resets
 ======
@@ -912,3 +918,10 @@ that the ECO adds, removes or moves. The input cones of ``beat_last`` and of
 STATUS read data bit 3 are replaced, and the three new flops
 (``framing_delay``, ``framing_level`` and ``status_framing``) go on chains in
 groups 1, 2 and 3. Every group then holds 2,447 chain flops, 9,788 in all.
+
+Releases 1.0 and 1.1 passed the macro enables through in ``shift``, so the
+twelve macros were read or written at random on every group 0 shift edge.
+Release 1.2 holds them (section Stagger). It is built as a functional ECO on
+release 1.1's database: beside each macro a NAND of ``scan_mode`` and
+``scan_en`` gates its ``ce_in`` and ``we_in`` through two AND gates, and no
+flop, chain or clock changes.

@@ -32,6 +32,7 @@ function_steps() {
   step function coverage make coverage
   step function faults make faults
   step function framing-bench make framing-bench
+  step function shiftgate-bench make shiftgate-bench
   step function model make model
 }
 
@@ -63,8 +64,9 @@ done
 passed=0
 failed=0
 names=()
+declare -A expected_steps=([function]=7 [flow]=6)
 for group in function flow; do
-  expected=6
+  expected=${expected_steps[$group]}
   lines=0
   if [ -f "$CI_WORK/$group.result" ]; then
     while read -r verdict name; do
