@@ -167,7 +167,11 @@ def read_shift(folder):
     for key in ("cells_mw", "macros_added_mw", "total_mw"):
         if key not in figures:
             raise Failure(f"{path} lacks {key}")
-    return {"odb": database.group(1), "activity": activity.group(1), "corner": corner.group(1), **figures}
+    edges = re.search(r"^(energy per test_clk edge:.*?)\n\n", text, re.M | re.S)
+    if not edges:
+        raise Failure(f"{report}: no energy per edge section")
+    return {"odb": database.group(1), "activity": activity.group(1), "corner": corner.group(1),
+            "edges": edges.group(1).splitlines(), **figures}
 
 
 # GEOMETRY
@@ -319,7 +323,8 @@ def shift(run, folder, limit_pct, signoff_odb, cells, out):
              f"  total              {figures['total_mw']:7.3f}   (estimate, it includes the SRAM figure below)",
              f"  standard cells     {figures['cells_mw']:7.3f}",
              f"  SRAM macros        {figures['macros_added_mw']:7.3f}   estimate: the specification's full-rate "
-             "figures scaled", f"{'':38}by each macro's clock pulses in shift", ""]
+             "figure per access,", f"{'':38}an access at each clock pulse unless ce_in is held low in shift", ""]
+    lines += figures["edges"] + [""]
     lines += rail_lines(run, "shift", "scan shift", rails, sources, cells, limit_pct, out)
     return lines
 

@@ -16,6 +16,10 @@ MINIMUM_SHIFTS = 32
 SEQUENCER_FLOPS = 4
 SEQUENTIAL_DELAY_NS = 0.01
 FLOP = re.compile(r"^S?DFF?(H|L)")
+MACRO = re.compile(r"^fakeram_")
+MACRO_CLOCK = "clk"
+MACRO_ENABLE = "ce_in"
+MACRO_WRITE = "we_in"
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
@@ -29,21 +33,36 @@ def escaped(name):
 
 
 # NETLIST
-def flops(netlist, top):
-    """Returns {instance: (master, clock pin edge)} for every edge-triggered cell of the top module."""
+def top_module(netlist, top):
     with open(netlist) as handle:
         text = handle.read()
     start = re.search(rf"^\s*module\s+\\?{re.escape(top)}\s*\(", text, re.M)
     end = text.find("endmodule", start.end()) if start else -1
     if end < 0:
         sys.exit(f"FAIL module {top} not found in {netlist}")
+    return text[start.end():end]
+
+
+def flops(text):
+    """Returns {instance: (master, clock pin edge)} for every edge-triggered cell of the top module."""
     found = {}
-    for master, name, pins in INSTANCE.findall(text[start.end():end]):
+    for master, name, pins in INSTANCE.findall(text):
         match = FLOP.match(master)
         if match:
             if "CLK" not in dict(PIN.findall(pins)):
                 sys.exit(f"FAIL flop {plain(name)} ({master}) has no CLK connection")
             found[plain(name)] = (master, "posedge" if match.group(1) == "H" else "negedge")
+    return found
+
+
+def macros(text):
+    """Returns {instance: master} for every SRAM macro of the top module, in netlist order."""
+    found = {}
+    for master, name, pins in INSTANCE.findall(text):
+        if MACRO.match(master):
+            if not dict(PIN.findall(pins)).get(MACRO_CLOCK, "").strip():
+                sys.exit(f"FAIL macro {plain(name)} ({master}) has no {MACRO_CLOCK} connection")
+            found[plain(name)] = master
     return found
 
 
@@ -106,7 +125,7 @@ def schedule(chains, sequence, shifts, seed):
 
 
 # TESTBENCH
-def testbench(top, ports, chains, flop_pins, edges, stimulus_file):
+def testbench(top, ports, chains, flop_pins, macro_names, edges, stimulus_file):
     names = {name for _, _, name in ports}
     for name in ("test_clk", "scan_mode", "scan_en"):
         if name not in names:
@@ -121,7 +140,13 @@ def testbench(top, ports, chains, flop_pins, edges, stimulus_file):
         "  integer clocked = 0;",
         "  integer sequencer_clocked = 0;",
         "  reg shifting = 1'b0;",
+        "  integer sram_pulses = 0;",
+        "  integer sram_accesses = 0;",
+        "  reg access_shown = 1'b0;",
     ]
+    lines += [f"  integer macro_pulses_{index} = 0;" for index in range(len(macro_names))]
+    lines += [f"  integer macro_accesses_{index} = 0;" for index in range(len(macro_names))]
+    lines += [f"  integer macro_enabled_{index} = 0;" for index in range(len(macro_names))]
 
     # Functional clocks stop and both resets stay low, as in a scan session.
     lines += ["", "  // STIMULUS", "  initial begin"]
@@ -146,21 +171,31 @@ def testbench(top, ports, chains, flop_pins, edges, stimulus_file):
         lines.append(f"      {chain['scan_in']} = stimulus[edge_index][{position}];")
     outputs = ", ".join(chain["scan_out"] for chain in chains)
     strobe = '$display("EDGE %0d %0d %0d %b", {}, clocked, sequencer_clocked, {{' + outputs + '}});'
+    sram_strobe = '$display("SRAM %0d %0d %0d", {}, sram_pulses, sram_accesses);'
 
     # Outputs are strobed at the end of the low phase, where a lockup latch at
     # the end of a chain has passed its data.
     lines += [
         f"      #({TEST_PERIOD_NS / 2});",
-        "      if (edge_index > 0)",
+        "      if (edge_index > 0) begin",
         "        " + strobe.format("edge_index - 1"),
+        "        " + sram_strobe.format("edge_index - 1"),
+        "      end",
         "      clocked = 0;",
         "      sequencer_clocked = 0;",
+        "      sram_pulses = 0;",
+        "      sram_accesses = 0;",
         "      test_clk = 1'b1;",
         f"      #({TEST_PERIOD_NS / 2});",
         "      test_clk = 1'b0;",
         "    end",
         f"    #({TEST_PERIOD_NS / 2});",
         "    " + strobe.format("edge_index"),
+        "    " + sram_strobe.format("edge_index"),
+    ]
+    lines += [f'    $display("MACRO {index} %0d %0d %0d", macro_pulses_{index}, macro_accesses_{index}, '
+              f'macro_enabled_{index});' for index in range(len(macro_names))]
+    lines += [
         '    $display("END");',
         "    $finish;",
         "  end",
@@ -170,6 +205,27 @@ def testbench(top, ports, chains, flop_pins, edges, stimulus_file):
     lines += ["", "  // CLOCKED FLOPS"]
     for name, (edge, counter) in flop_pins.items():
         lines.append(f"  always @({edge} dut.{escaped(name)}.CLK) if (shifting) {counter} = {counter} + 1;")
+
+    # An SRAM clock pulse with the enable anything but a clean 0 is an access.
+    lines += ["", "  // SRAM ACCESSES"]
+    for index, name in enumerate(macro_names):
+        pin = f"dut.{escaped(name)}."
+        lines += [
+            f"  always @(posedge {pin}{MACRO_CLOCK}) if (shifting) begin",
+            "    sram_pulses = sram_pulses + 1;",
+            f"    macro_pulses_{index} = macro_pulses_{index} + 1;",
+            f"    if ({pin}{MACRO_ENABLE} !== 1'b0) begin",
+            "      sram_accesses = sram_accesses + 1;",
+            f"      macro_accesses_{index} = macro_accesses_{index} + 1;",
+            f"      if ({pin}{MACRO_ENABLE} === 1'b1)",
+            f"        macro_enabled_{index} = macro_enabled_{index} + 1;",
+            "      if (!access_shown) begin",
+            f'        $display("ACCESS %0d {index} %b %b", edge_index, {pin}{MACRO_ENABLE}, {pin}{MACRO_WRITE});',
+            "        access_shown = 1'b1;",
+            "      end",
+            "    end",
+            "  end",
+        ]
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -235,6 +291,62 @@ def judge(output, chains, sequence, sequencer, group_flops, data, scan_flops):
     return failures
 
 
+def span(values):
+    return f"{values[0]}" + (f" to {values[-1]}" if len(values) > 1 else "")
+
+
+def judge_srams(output, sequence, macro_names, expected_edges):
+    samples = [line.split() for line in output.splitlines() if line.startswith("SRAM ")]
+    totals = {int(fields[1]): (int(fields[2]), int(fields[3]), int(fields[4]))
+              for fields in (line.split() for line in output.splitlines() if line.startswith("MACRO "))}
+    first = re.search(r"^ACCESS (\d+) (\d+) (\S+) (\S+)$", output, re.M)
+    if not macro_names:
+        print("FAIL no fakeram_* instance in the netlist, so no SRAM was checked")
+        return 1
+    masters = sorted(set(macro_names.values()))
+    print(f"     SRAM macros watched: {len(macro_names)} ("
+          + ", ".join(f"{sum(1 for master in macro_names.values() if master == name)} {name}" for name in masters)
+          + f"), an access is a rising {MACRO_CLOCK} with {MACRO_ENABLE} not 0")
+    if len(samples) != expected_edges or sorted(totals) != list(range(len(macro_names))):
+        print(f"FAIL simulation printed SRAM counts of {len(samples)} of {expected_edges} edges and "
+              f"{len(totals)} of {len(macro_names)} macros")
+        return 1
+
+    # Pulses and accesses per edge
+    failures = 0
+    by_group = {}
+    for _, edge, pulses, accesses in samples:
+        group = sequence[int(edge) % len(sequence)]
+        counts = by_group.setdefault(group, (set(), set()))
+        counts[0].add(int(pulses))
+        counts[1].add(int(accesses))
+    for group in sorted(by_group):
+        pulses, accesses = (sorted(counts) for counts in by_group[group])
+        detail = f"group {group}: {span(pulses)} SRAM clock pulses, {span(accesses)} accesses per edge"
+        if accesses[-1]:
+            print(f"FAIL {detail}")
+            failures += 1
+        else:
+            print(f"PASS {detail}")
+
+    names = list(macro_names)
+    total_pulses = sum(pulses for pulses, _, _ in totals.values())
+    total_accesses = sum(accesses for _, accesses, _ in totals.values())
+    total_enabled = sum(enabled for _, _, enabled in totals.values())
+    accessed = sum(1 for _, accesses, _ in totals.values() if accesses)
+    if total_accesses:
+        where = f"{names[int(first.group(2))]}, {MACRO_ENABLE} {first.group(3)}, {MACRO_WRITE} {first.group(4)}" \
+            if first else "not printed"
+        print(f"FAIL {total_accesses} SRAM accesses in shift ({total_enabled} with {MACRO_ENABLE} 1, "
+              f"{total_accesses - total_enabled} with X or Z), first at edge {first.group(1) if first else '?'} "
+              f"({where}), {accessed} of {len(names)} macros accessed")
+        failures += 1
+    else:
+        print(f"PASS no SRAM access in shift: {len(names)} macros, {total_pulses} clock pulses, "
+              f"{MACRO_ENABLE} 0 at every one")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Staggered scan shift simulation of a stitched netlist in Icarus.")
     parser.add_argument("chains", help="chain description (scan_chains.json)")
@@ -273,7 +385,9 @@ def main():
     chain_cells -= set(sequencer)
     scan_flops = len(chain_cells)
 
-    netlist_flops = flops(arguments.netlist, arguments.top)
+    text = top_module(arguments.netlist, arguments.top)
+    netlist_flops = flops(text)
+    netlist_macros = macros(text)
     absent = sorted((chain_cells | set(sequencer)) - set(netlist_flops))
     if absent:
         print(f"FAIL {len(absent)} flops of the description are not in the netlist, first {absent[0]}")
@@ -289,7 +403,8 @@ def main():
     bench = os.path.join(arguments.work, "scan_shift_tb.v")
     ports = top_ports(arguments.netlist, arguments.top)
     with open(bench, "w") as handle:
-        handle.write(testbench(arguments.top, ports, chains, flop_pins, len(vectors), os.path.abspath(stimulus)))
+        handle.write(testbench(arguments.top, ports, chains, flop_pins, list(netlist_macros), len(vectors),
+                               os.path.abspath(stimulus)))
 
     sources = [bench, arguments.netlist] + kit_models(arguments.work, SEQUENTIAL_DELAY_NS)
     output, log = compile_and_run(sources, "scan_shift_tb", arguments.work, "scan_shift")
@@ -301,6 +416,7 @@ def main():
     print(f"netlist {arguments.netlist}, {len(chains)} chains, {scan_flops} chain flops, {len(sequencer)} in the "
           f"sequencer, {off_chain} others, sequence {sequence}, {shifts} shifts per group, seed {arguments.seed}")
     failures += judge(output, chains, sequence, sequencer, group_flops, data, scan_flops)
+    failures += judge_srams(output, sequence, netlist_macros, len(vectors))
     print(f"scan_shift_sim: {'FAIL' if failures else 'PASS'}, {failures} failures ({time.time() - started:.0f} s)")
     return 1 if failures else 0
 

@@ -159,6 +159,63 @@ def read_power(work):
     return figures
 
 
+def read_edges(work, macros_added_mw):
+    """Energy of each group's shift edge: the cells at their mean over all edges, and the accesses of the SRAMs
+    that the group's gates clock."""
+    path = need(os.path.join(work, "shift_edges.txt"), "shift edge energy file")
+    figures = {}
+    macros = []
+    edges = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            try:
+                if len(fields) == 2 and fields[0] in ("test_clk_ns", "cells_pj"):
+                    figures[fields[0]] = float(fields[1])
+                elif len(fields) == 11 and fields[0] == "macro":
+                    macros.append({"name": fields[1], "master": fields[2], "group": int(fields[4]),
+                                   "rate": float(fields[6]), "duty": float(fields[8]), "pj": float(fields[10])})
+                elif len(fields) == 8 and fields[0] == "edge":
+                    edges[int(fields[1])] = {"sram_pj": float(fields[3]), "macros": int(fields[5]),
+                                             "accessed": int(fields[7])}
+                else:
+                    raise ValueError
+            except ValueError:
+                raise Failure(f"{path}: unreadable line {line.strip()}")
+    if set(figures) != {"test_clk_ns", "cells_pj"} or sorted(edges) != list(range(len(edges))) or len(edges) < 2:
+        raise Failure(f"{path} lacks the test_clk period, the cells' energy or an edge of groups 0 to {len(edges) - 1}")
+    if sum(edge["macros"] for edge in edges.values()) != len(macros):
+        raise Failure(f"{path}: the edges hold {sum(edge['macros'] for edge in edges.values())} SRAMs, "
+                      f"the list {len(macros)}")
+
+    # The mean SRAM energy per edge times the test_clk rate is the SRAM power.
+    mean_sram_pj = sum(edge["sram_pj"] for edge in edges.values()) / len(edges)
+    if abs(mean_sram_pj - macros_added_mw * figures["test_clk_ns"]) > 0.01 * mean_sram_pj + 1e-3:
+        raise Failure(f"{path}: {mean_sram_pj:.3f} pJ of SRAM accesses per edge disagree with "
+                      f"{macros_added_mw:.4f} mW at {figures['test_clk_ns']} ns")
+    return figures, macros, edges
+
+
+def edge_lines(figures, macros, edges, macro_mw, full_rate_ns):
+    cells_pj = figures["cells_pj"]
+    totals = {group: cells_pj + edge["sram_pj"] for group, edge in edges.items()}
+    mean_pj = sum(totals.values()) / len(totals)
+    heaviest = max(totals, key=totals.get)
+    lines = [f"energy per test_clk edge: cells at their mean (cell power x {figures['test_clk_ns']:.1f} ns), SRAMs by "
+             "the accesses of the macros on each group's gates",
+             "  edge      cells pJ   SRAM pJ  total pJ  SRAMs clocked, accessed"]
+    for group, edge in sorted(edges.items()):
+        lines.append(f"  group {group}  {cells_pj:9.3f} {edge['sram_pj']:9.3f} {totals[group]:9.3f}  "
+                     f"{edge['macros']}, {edge['accessed']}")
+    mean_sram_pj = sum(edge["sram_pj"] for edge in edges.values()) / len(edges)
+    lines.append(f"  mean     {cells_pj:9.3f} {mean_sram_pj:9.3f} {mean_pj:9.3f}")
+    lines.append(f"  heaviest edge: group {heaviest}, {totals[heaviest] / mean_pj:.2f} times the mean edge")
+    held = [macro for macro in macros if macro["rate"] == 0 and macro["duty"] == 0]
+    lines.append(f"  ce_in held low in shift on {len(held)} of {len(macros)} SRAMs, taken as idle; an access takes "
+                 + ", ".join(f"{mw * full_rate_ns:.3f} pJ ({name})" for name, mw in macro_mw.items()))
+    return lines
+
+
 def check_annotation(work):
     """A SPEF of another database, or a partial one, leaves loaded drivers without parasitics."""
     with open(need(os.path.join(work, "parasitics.txt"), "parasitic annotation report")) as handle:
@@ -276,6 +333,7 @@ def main():
                          "global_connect for this analysis")
         with open(os.path.join(work, "activity.txt")) as handle:
             lines.extend("  " + line.rstrip() for line in handle)
+        lines.extend(edge_lines(*read_edges(work, power["macros_added_mw"]), macro_mw, full_rate_ns))
         lines.append("")
         lines.append("net  worst drop        worst instance pin")
         failed = []

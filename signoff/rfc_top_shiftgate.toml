@@ -25,6 +25,41 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 holds the SRAM macros' enables low in scan shift only"
 except = []
 
+# ECO TARGETS
+# Set before the ECO ran on release 1.1's database. The patch is three gates
+# a macro, 36 in all, and the run signal's path from scan_mode and scan_en
+# gets hold buffers at the AND gates' run inputs. A trial of the same script
+# on release 1.0's globally routed database (before its detailed routing)
+# added 47 cells (36 gates, 10 hold buffers and one guard), removed and moved
+# none, and routed 232 nets again, 80 of them the new cells' own and the
+# rest their neighbours'. Its shift-mode hold list was a one-line stand-in,
+# since that database had no extraction. Fill cells are not counted.
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
+# The ECO hands over no less hold than release 1.0 (+7.59 ps at FF), the
+# bound release 1.1 was held to. New paths are repaired to 12.4 ps.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0075
+
 # MACROS
 # Power analysis adds the specification's figure to each macro, so it reads
 # copies of the macro Liberty files without power tables (make macro-libs).

@@ -198,13 +198,25 @@ set_power_activity -pins $gate_pins -activity [expr {2 * $pulse}] -duty [expr {0
 
 # SRAMS
 # An SRAM is clocked where its clock pin hangs on the gated tree, once per
-# shift of one group. Its enables come from chain flops that hold random
-# data, so every clock pulse is taken as an access, and the macro draws the
-# specification's full-rate figure, defined at one access per clk cycle,
-# scaled by its pulse rate. Its Liberty copy has no power tables, and its
-# read data toggle like chain data at that rate.
+# shift of one group. A macro whose chip enable the tool finds held low
+# (activity and duty 0) is idle. Any other is taken as accessed on every
+# pulse, because its enables come from chain flops that hold random data.
+# An access draws the specification's full-rate figure, defined at one
+# access per clk cycle, scaled by the pulse rate. The Liberty copy has no
+# power tables, and the read data of an accessed macro toggle like chain
+# data at that rate.
 set test_density [lindex [get_property [get_ports test_clk] activity] 0]
 set full_rate_hz [expr {1e9 / $::env(RFC_FULL_RATE_NS)}]
+set macro_enables {}
+foreach inst $macros {
+  set enable [sta::find_pin "[$inst getName]/ce_in"]
+  if {$enable eq "NULL"} {
+    error "shift IR: [$inst getName] has no ce_in pin"
+  }
+  lassign [get_property $enable activity] density duty
+  dict set macro_enables [$inst getName] [list [expr {2 * $density / $test_density}] $duty]
+}
+
 set macro_added 0.0
 set macro_power {}
 set macro_clocks {}
@@ -225,10 +237,78 @@ foreach inst $macros {
   }
   lappend macro_clocks [lindex $clock_pins 0]
   set pulses [expr {[lindex [get_property [lindex $clock_pins 0] activity] 0] / $test_density}]
-  set_power_activity -pins [output_pins $inst] -activity [expr {0.5 * $pulses}] -duty 0.5 -clock $test_clock
-  set added [expr {1e-3 * [dict get $::env(RFC_MACRO_MW) $master_name] * $pulses * $test_density / 2 / $full_rate_hz}]
+  lassign [dict get $macro_enables [$inst getName]] enable_rate enable_duty
+  set accessed [expr {$enable_rate != 0 || $enable_duty != 0}]
+  dict set macro_accessed [$inst getName] $accessed
+  set_power_activity -pins [output_pins $inst] -activity [expr {0.5 * $pulses * $accessed}] -duty 0.5 \
+    -clock $test_clock
+  set added [expr {$accessed * 1e-3 * [dict get $::env(RFC_MACRO_MW) $master_name] * $pulses * $test_density / 2
+    / $full_rate_hz}]
   dict set macro_power [$inst getName] $added
   set macro_added [expr {$macro_added + $added}]
+}
+
+# SRAM GROUPS
+# A macro belongs to the group whose gate drives its clock pin, through
+# clock tree and repair buffers only.
+proc clock_group {inst iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      error "shift IR: the clock of [$inst getName] comes from port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set drivers {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        lappend drivers $candidate
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "shift IR: clock net [$net getName] of [$inst getName] has [llength $drivers] drivers"
+    }
+    set driver [[lindex $drivers 0] getInst]
+    if {[regexp {^u_scan_ctrl\.g_group\\?\[([0-9]+)\\?\]\.u_(clk|lite)_gate\.} [$driver getName] -> group]} {
+      return $group
+    }
+    set inputs {}
+    foreach candidate [$driver getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        lappend inputs $candidate
+      }
+    }
+    if {[[$driver getMaster] isSequential] || [llength $inputs] != 1} {
+      error "shift IR: the clock of [$inst getName] traces to [$driver getName]\
+        ([[$driver getMaster] getName]), which is no group gate or buffer"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "shift IR: the clock of [$inst getName] traces to no group gate"
+}
+
+set edges [open $work/shift_edges.txt w]
+set test_period_ns [expr {[get_property $test_clock period] / 1000.0}]
+puts $edges [format "test_clk_ns %.4f" $test_period_ns]
+foreach group [lsort -integer [dict keys $groups]] {
+  dict set edge_energy $group {0.0 0 0}
+}
+foreach inst $macros clock $macro_clocks {
+  set name [$inst getName]
+  set group [clock_group $inst [$inst findITerm [get_property $clock lib_pin_name]]]
+  if {![dict exists $edge_energy $group]} {
+    error "shift IR: $name hangs on group $group, which has no gates"
+  }
+  set master_name [[$inst getMaster] getName]
+  lassign [dict get $macro_enables $name] enable_rate enable_duty
+  set accessed [dict get $macro_accessed $name]
+  set energy [expr {$accessed * [dict get $::env(RFC_MACRO_MW) $master_name] * $::env(RFC_FULL_RATE_NS)}]
+  puts $edges [format "macro %s %s group %d ce_in_activity %.6f ce_in_duty %.6f access_pj %.4f" \
+    $name $master_name $group $enable_rate $enable_duty $energy]
+  lassign [dict get $edge_energy $group] group_energy group_macros group_accessed
+  dict set edge_energy $group [list [expr {$group_energy + $energy}] [incr group_macros] \
+    [expr {$group_accessed + $accessed}]]
+}
+dict for {group figures} $edge_energy {
+  puts $edges [format "edge %d sram_pj %.4f macros %d accessed %d" $group {*}$figures]
 }
 
 # ACTIVITY AUDIT
@@ -291,6 +371,8 @@ puts $summary [format "total_mw %.4f" [expr {1e3 * ($total + $macro_added)}]]
 puts $summary [format "grid_report_mw %.4f" [expr {1e3 * ($total - $macro_own + $macro_added)}]]
 puts $summary "supply_pins_joined $joined"
 close $summary
+puts $edges [format "cells_pj %.4f" [expr {1e3 * $total * $test_period_ns}]]
+close $edges
 
 # DROP
 # The solver turns power into current at the net's voltage. A power scale
