@@ -29,7 +29,7 @@ The run started at 01:29:29. Release 1.0's sign-off ended ``SIGNOFF PASS`` with 
      - all pass (``runs/release-1.1-own-checks.txt``)
    * - ``signoff/rfc_top_framing.toml`` (release 1.1)
      - ``SIGNOFF PASS``, 31 passed (``runs/release-1.1-framing-signoff.txt``)
-     - running when this was committed; on the same database (bit-identical) they all passed in run framing-b (``runs/framing-b-own-checks.txt``)
+     - not recorded: they were running when the records were committed, and their log was lost with the machine; on the same database (bit-identical) they all passed in run framing-b (``runs/framing-b-own-checks.txt``)
 
 The databases equal the ones built before, compared by SHA-1: release 1.0's
 routed database (``5_route.odb``) and its hold ECO's final database
@@ -91,7 +91,7 @@ Times from the clone's logs (start 01:29:29):
      - about 29 min of sign-off (05:35:59 to 06:04:50), then the own checks
      - 
    * - Sign-off and own checks, release 1.1
-     - not finished
+     - sign-off ended before 06:44; the own checks' end was not recorded
      - 
 
 What failed or went unchecked
@@ -103,6 +103,13 @@ What failed or went unchecked
   ran beside it in another checkout. This run was started again from a
   fresh clone with nothing heavy beside it, except CI at low priority during
   its first 18 minutes (placement and clock tree).
+* Release 1.1's own checks in this run were still running when its records
+  were committed, and the run's log was lost with the machine, so their
+  verdict is not recorded. Run shiftgate's checkout built the same database
+  again (bit-identical) and ran them on it: every check passed except the
+  chain shift simulation's SRAM access check, which was added afterwards for
+  release 1.2 and fails on release 1.1 by design
+  (``runs/shiftgate-before.txt``).
 * ``make signoff`` records its figures (``--record``) rather than comparing
   them with ``runs/signoff.csv``; the ``--release`` runs compared them
   (``runs/release-release.txt``, ``runs/framing-b-release.txt``).
