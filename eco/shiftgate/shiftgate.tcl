@@ -417,11 +417,15 @@ proc rfc_neighbour_nets {cells} {
 
 # HOLD ON TOUCHED PATHS
 # Rerouting takes a little hold from the nets beside the new cells: up to
-# 2.4 ps in release 1.0's hold ECO. A register input on such a net, or among
-# the design's worst, gets a buffer at the pin when its hold, in func mode
-# (this session) or in shift mode (the start database's list from
-# eco/shift_hold.tcl), is within 2.4 ps of the start's worst, or within
-# 1.0 ps anywhere in the design. No clock leaf gains a sink here.
+# 2.4 ps in release 1.0's hold ECO. A register input on such a net gets a
+# buffer at the pin when its hold, in func mode (this session) or in shift
+# mode (the start database's list from eco/shift_hold.tcl), is within 2.4 ps
+# of the start's worst. No clock leaf gains a sink and no start cell moves,
+# so hold elsewhere keeps its value. A first run that also guarded inputs
+# within 1.0 ps of the worst anywhere, as the framing ECO does for its new
+# clock sinks, buffered 39 inputs far from any change (release 1.1's hold
+# repair left many near its worst), and their own neighbours' nets then had
+# to be routed again.
 set shift_hold [dict create]
 set shift_file [open $::env(RFC_SHIFTGATE_SHIFT_HOLD)]
 foreach line [split [read $shift_file] \n] {
@@ -437,15 +441,6 @@ set shift_start [tcl::mathfunc::min {*}[dict values $shift_hold]]
 puts [format "Shift gate: shift-mode hold of the start database %.2f ps at its worst, %d inputs listed" \
   $shift_start [dict size $shift_hold]]
 
-proc rfc_find_inst {name} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  return $inst
-}
-
 set guard_level [dict create]
 proc rfc_guard_add {iterm level} {
   global guard_level
@@ -455,24 +450,6 @@ proc rfc_guard_add {iterm level} {
 }
 proc rfc_sta_pin_name {iterm} {
   return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -slack_max [expr {$start_hold + 1.0}]] {
-  set name [get_full_name [get_property $path endpoint]]
-  set slash [string last / $name]
-  set inst [rfc_find_inst [string range $name 0 [expr {$slash - 1}]]]
-  if {$slash > 0 && $inst ne "NULL"} {
-    rfc_guard_add [$inst findITerm [string range $name [expr {$slash + 1}] end]] 1.0
-  }
-}
-dict for {name slack} $shift_hold {
-  if {$slack < $shift_start + 1.0} {
-    set slash [string last / $name]
-    set inst [rfc_find_inst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      rfc_guard_add [$inst findITerm [string range $name [expr {$slash + 1}] end]] 1.0
-    }
-  }
 }
 dict for {name net} [rfc_neighbour_nets $added_cells] {
   foreach iterm [$net getITerms] {
