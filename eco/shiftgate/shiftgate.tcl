@@ -227,6 +227,38 @@ foreach macro $macros {
 close $listing
 puts "Shift gate: [llength $added_cells] gates on [llength $gate_pins] macro enable pins"
 
+# SCAN MODE FEED
+# scan_mode has only a few buffered nets, up to 150 um from a macro column.
+# Run shiftgate's first sign-off found 386 ps of slew at SS on the farthest
+# NAND inputs, so each column's NANDs take scan_mode through a buffer of
+# their own at their centroid.
+set columns [dict create]
+foreach cell $added_cells {
+  if {[$cell getMaster] ne $nand_master} {
+    continue
+  }
+  set net [[$cell findITerm A] getNet]
+  set column [expr {round([lindex [rfc_xy $cell] 0] / double([rfc_dbu 10.0]))}]
+  dict lappend columns [list [$net getName] $column] $cell
+}
+set feed_count 0
+dict for {key cells} $columns {
+  set x_sum 0
+  set y_sum 0
+  foreach cell $cells {
+    lassign [rfc_xy $cell] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $cells]}]
+  set y [expr {$y_sum / [llength $cells]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap cell $cells {get_pins [$cell getName]/A}] \
+    -location [list [rfc_um $x] [rfc_um $y]] -buffer_name eco_shiftgate_mode_$feed_count \
+    -net_name eco_shiftgate_mode_net_$feed_count
+  incr feed_count
+}
+puts "Shift gate: $feed_count scan_mode buffers, one a macro column"
+
 # TIMING OF THE NEW PATHS
 # New and changed nets have no extraction yet, so each gets the wire
 # capacitance of its half perimeter at 0.2 fF/um ahead of repair.
@@ -584,6 +616,7 @@ foreach name $run_pins {
 }
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # WIRES TO REDO
 # Every net whose pins changed, or whose cells are new, loses its wires. So
