@@ -13,14 +13,17 @@ notes give what the SoC needs to place, connect, time, power and test the
 block.
 
 Figures marked *release* come from the views and reports of the final
-database of run release (release 1.0), and those marked *1.1* from run
-framing-b, release 1.1's database. Both change with the layout. Every other
-figure is fixed by the specification.
+database of run release (release 1.0), those marked *1.1* from run
+framing-b, release 1.1's database, and those marked *1.2* from run
+shiftgate, release 1.2's. They change with the layout. Every other figure is
+fixed by the specification.
 
 Release 1.1 differs from release 1.0 only in the fill framing and STATUS bit 3
 (*Vailima-RFC interface*), made as an ECO on release 1.0's routed database.
-Its pins and outline are release 1.0's, and its views are in
-``handoff/1.1/``.
+Release 1.2 differs from release 1.1 only in holding the SRAM macros idle in
+scan shift (*Vailima-RFC specification*, section Stagger), made as an ECO on
+release 1.1's database. Both keep release 1.0's pins and outline. Their
+views are in ``handoff/1.1/`` and ``handoff/1.2/``.
 
 Placement and pins
 ==================
@@ -383,7 +386,8 @@ tree, and a load takes 2,448 edges (24.5 us at 100 MHz). Release 1.1's
 description is ``handoff/1.1/rfc_top.scan.json``, written by the ECO: its
 three new flops are on chains 6, 10 and 14, each group holds 2,447 flops
 (9,788 in all), chain 6 starts with the new ``lite_clk`` flop and a fifth
-lockup latch, and a load still takes 2,448 edges. A tester must use the
+lockup latch, and a load still takes 2,448 edges. Release 1.2's description,
+``handoff/1.2/rfc_top.scan.json``, is release 1.1's. A tester must use the
 description of the release that it tests.
 
 The tester uses the description like this:
@@ -403,6 +407,11 @@ The tester uses the description like this:
 
 At most a quarter of an instance's flops switch on one edge. Two instances
 shifting in step therefore switch at most a quarter of their flops in all.
+The SRAM macros are clocked on group 0's edges. From release 1.2 they are not
+accessed in ``shift``, so every edge carries one group's share of the shift
+charge. Releases 1.0 and 1.1 access all twelve at random on group 0's edges,
+which the shift power model puts at 25.5 pJ an edge on top of the cells'
+19.2 pJ (release).
 After a scan session the block returns to ``func`` through both resets (see
 Test clock mux).
 
@@ -435,7 +444,9 @@ equal the ones just built. GDS, SPEF and the netlists are never committed and
 are built again by ``make views``. For release 1.1, ``make framing-views``
 writes the same views of the framing ECO's database into
 ``build/views-framing``, and ``make framing-views-commit`` copies the text
-views and the ECO's chain description into ``handoff/1.1/``.
+views and the ECO's chain description into ``handoff/1.1/``. For release
+1.2, ``make shiftgate-views`` and ``make shiftgate-views-commit`` do the same
+with ``build/views-shiftgate`` and ``handoff/1.2/``.
 
 .. list-table::
    :header-rows: 1

@@ -923,5 +923,6 @@ Releases 1.0 and 1.1 passed the macro enables through in ``shift``, so the
 twelve macros were read or written at random on every group 0 shift edge.
 Release 1.2 holds them (section Stagger). It is built as a functional ECO on
 release 1.1's database: beside each macro a NAND of ``scan_mode`` and
-``scan_en`` gates its ``ce_in`` and ``we_in`` through two AND gates, and no
-flop, chain or clock changes.
+``scan_en`` gates its ``ce_in`` and ``we_in`` through two AND gates, each
+macro column takes ``scan_mode`` through a buffer of its own, and no flop,
+chain or clock changes.

@@ -184,3 +184,15 @@ something gives the diagnosis and the fix.
      - 66,720
      - 9,213
      - :doc:`release-1.1`
+   * - shiftgate
+     - 96a5de0 with ``eco/rtl.patch`` and ``eco/shiftgate/rtl.patch``
+     - shift gate ECO on release 1.1's final database: the SRAM macros idle
+       in ``shift`` (release 1.2)
+     - +15.3 (SS, sign-off)
+     - 0
+     - +8.7 (test modes, FF); +9.3 (func, FF); +14.9 (func, SS)
+     - 0
+     - 0
+     - 66,759
+     - 9,217
+     - :doc:`shiftgate`

@@ -41,3 +41,24 @@ rfc_top_framing,setup_slack_ns,0.014458
 rfc_top_framing,synth_cells,59011
 rfc_top_framing,timed_endpoints,83050
 rfc_top_framing,wire_length_um,451777
+rfc_top_shiftgate,bench_cycles,3901
+rfc_top_shiftgate,bench_fill_bursts_per_kcycle,206
+rfc_top_shiftgate,bench_fill_windows_per_kcycle,779
+rfc_top_shiftgate,bench_hit_latency_cycles,7
+rfc_top_shiftgate,bench_hit_windows_per_kcycle,1000
+rfc_top_shiftgate,bench_mbist_cycles,2574
+rfc_top_shiftgate,bench_power_window_end_ns,2912
+rfc_top_shiftgate,bench_power_window_start_ns,1974
+rfc_top_shiftgate,cell_area_um2,9216.51
+rfc_top_shiftgate,core_area_um2,26260.1
+rfc_top_shiftgate,die_area_um2,27743.6
+rfc_top_shiftgate,excepted_endpoints,44
+rfc_top_shiftgate,exceptions,18
+rfc_top_shiftgate,hold_slack_ns,0.008664
+rfc_top_shiftgate,max_delays_ns,2.814
+rfc_top_shiftgate,period_ns,0.938
+rfc_top_shiftgate,power_mw,62.675
+rfc_top_shiftgate,setup_slack_ns,0.015339
+rfc_top_shiftgate,synth_cells,60377
+rfc_top_shiftgate,timed_endpoints,83050
+rfc_top_shiftgate,wire_length_um,452300
