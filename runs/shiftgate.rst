@@ -240,5 +240,6 @@ What failed or went unchecked
   that it runs ran in order in this checkout from an empty build folder.
 * The worst hold fell 0.5 ps against release 1.1 (9.17 to 8.66 ps at FF in
   ``shift``) on a path that the ECO did not touch; not traced.
-* ``signoff run --release`` on these databases was started after the
-  sign-off above and had not ended when this record was committed.
+* Nothing else failed. ``signoff run --release`` on the same databases then
+  ended ``SIGNOFF PASS`` with 32 checks passed, ``record`` 23 of 23 among
+  them (``runs/shiftgate-release.txt``).
